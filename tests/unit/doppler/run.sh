@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Builds and runs the Doppler FFT unit testbench
+# ============================================================================
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out=$root/build/back/doppler
+lib=$PDK_ROOT/ihp-sg13g2/libs.ref
+mkdir -p "$out"
+cd "$root"
+
+python3 tests/unit/doppler/ref_doppler.py "$out"
+
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_doppler --Mdir "$out/obj" -o tb_doppler \
+  tests/unit/doppler/tb_doppler.sv \
+  rtl/acq_doppler_fft.sv rtl/acq_doppler_fft_stage.sv \
+  rtl/acq_doppler_fft_rotate.sv rtl/acq_doppler_fft_rotate45.sv \
+  rtl/acq_clock_gate.sv \
+  "$lib/sg13g2_stdcell/verilog/sg13g2_udp.v" \
+  "$lib/sg13g2_stdcell/verilog/sg13g2_stdcell.v" > "$out/build.log" 2>&1 \
+  || { tail -30 "$out/build.log"; exit 1; }
+
+"$out/obj/tb_doppler" | tee "$out/run.log"
+grep -qx "BENCH PASS" "$out/run.log" && ! grep -q "BENCH FAIL" "$out/run.log"
