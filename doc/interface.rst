@@ -282,7 +282,7 @@ that cycle is taken.
 ``rst_smp_n`` low holds ``s_axis_tready`` low, asynchronously from its
 falling edge, and empties the FIFO. A hypothesis in progress is aborted and
 answered by a SAMPLE_RESET error, while the configuration, the tables and a
-code load in progress are kept. ``s_axis_tready`` rises within four
+code load in progress are kept. ``s_axis_tready`` rises within six
 ``clk_smp`` cycles of ``rst_smp_n`` rising, provided that ``clk_acq`` is out of
 reset.
 
