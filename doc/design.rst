@@ -1,0 +1,180 @@
+================================
+Acquisition Engine Design Plan
+================================
+
+.. ============================================================================
+.. design.rst
+.. Units, clocking, floorplan, power and timing plan
+.. ============================================================================
+
+1 Design
+========
+
+The engine is implemented flat in IHP SG13G2 as the block ``acq_engine``,
+with 15 single-port SRAM macros and about 32,000 standard cells. The data
+flows west to east: samples enter on the west edge, pass the FFT column and
+the FFT datapath, are stored in the matrix column and leave as result
+packets on the east edge. The functional specification defines the values
+and the interface specification the ports.
+
+2 Units
+=======
+
+The units are listed below with their macros and the planned size at two
+butterflies, counting the registers at the macros that each unit owns.
+
+.. table:: Units
+
+   ======================= ======================================================= ============== ====== =====
+   unit                    function                                                macros         cells  flops
+   ======================= ======================================================= ============== ====== =====
+   ``acq_link``            skid buffer, header check, transmitter, error registers                1,600  280
+   ``acq_control``         configuration, table flags, sign queue, sequencer                      1,500  300
+   ``acq_ingress``         FIFO, snapshot alignment, NCO, wipe-off, fills                         2,000  560
+   ``acq_fft``             addresses, bank map, crossbars, lanes, twiddles         WB0-3, TW,     14,500 2,100
+                                                                                   CS0, CS1
+   ``acq_window``          window maximum, scaling, row and code spectrum store                   2,000  400
+   ``acq_corner_turn``     matrix read with slip, signs, exponent alignment        CM0-3          1,300  450
+   ``acq_doppler_fft``     32-point single-path delay-feedback pipeline                           5,500  900
+   ``acq_grid``            power, noncoherent read-modify-write                    NG0-3          2,000  600
+   ``acq_peak``            sorted list of eight cells                                             1,800  250
+   wrappers                SRAM, clock gate, synchronizer, reset synchronizer                     1,300  460
+   ======================= ======================================================= ============== ====== =====
+
+The macros are the kit's single-port memories with bit masks. Each sits
+behind an ``acq_sram_*`` wrapper with a read register at its outputs, and its
+inputs are driven by registers of the owning unit.
+
+.. table:: Macros
+
+   ============================ =================================== ================ ==========
+   macros                       kit cell                            size (um)        area (um2)
+   ============================ =================================== ================ ==========
+   WB0 to WB3                   ``RM_IHPSG13_1P_256x48_c2_bm_bist`` 596.48 x 118.78  70,850
+   TW                           ``RM_IHPSG13_1P_256x32_c2_bm_bist`` 416.64 x 118.78  49,489
+   CS0, CS1, CM0-CM3, NG0-NG3   ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 784.48 x 118.78  93,181
+   ============================ =================================== ================ ==========
+
+The 15 macros cover 1.265 mm2.
+
+3 Clocks, modes and budgets
+===========================
+
+The clocks of each mode are listed below. Setup uncertainty is 3% of the
+period, hold uncertainty 50 ps.
+
+.. table:: Clocks
+
+   ============= ====== ================================= ==================
+   clock         mode   period                            setup uncertainty
+   ============= ====== ================================= ==================
+   ``clk_acq``   func   7.405 ns (132 x 1.023 MHz)        0.2222 ns
+   ``clk_acq``   func   7.188 ns (136 x 1.023 MHz), ECO   0.2222 ns
+   ``clk_smp``   func   15.273 ns (65.472 MHz)            0.4582 ns
+   both ports    shift  40.0 ns (25 MHz tester clock)     1.2 ns
+   ============= ====== ================================= ==================
+
+The two functional clocks are asynchronous. Every crossing is bounded by
+``set_max_delay -ignore_clock_latency`` of 7.0 ns with ``set_false_path
+-hold``, so a Gray pointer bit settles within one ``clk_acq`` period at both
+steppings. In ``shift`` both clock ports carry the tester clock and no chain
+crosses a domain, so no lockup latch is needed. ``scan_en`` and
+``scan_mode`` are 0 in ``func`` and 1 in ``shift`` by case analysis.
+
+The port budgets count from the mean clock arrival at the port registers.
+The sequencer link keeps 65% of the ``clk_acq`` period outside, which leaves
+0.35 x 7.405 = 2.59 ns inside at 135.036 MHz and 2.52 ns at 139.128 MHz, so
+every link port is registered and the link registers are placed near the
+east edge. The snapshot stream keeps 45% of the 15.273 ns period outside and
+has 8.40 ns inside. In ``shift`` every port keeps 40% of 40 ns outside.
+
+4 Floorplan
+===========
+
+4.1 Outline
+-----------
+
+The core is a rectangle of 1.6:1 at 53% starting utilization, taken as the
+area of the scan-inserted standard cells and the macros over the core area,
+before clock tree and repair. With the planned 0.67 mm2 of cells and
+1.265 mm2 of macros the core is 3.65 mm2, or 2,415 x 1,510 um. The outline
+is fixed at RTL freeze from the measured cell area (section 4.4).
+
+4.2 Macro columns
+-----------------
+
+The macros form two columns in data-flow order. A column is a stack of
+facing pairs, the upper macro with its pins down (R0) and the lower one
+mirrored with its pins up (MX), so the two share an 80 um channel that holds
+their address, data and read registers. Pairs are stacked back to back 20 um
+apart, which gives a column height of 4 x (2 x 118.78 + 80) + 3 x 20 =
+1,330 um inside the 1,510 um core. Metal1 to Metal4 are blocked over the
+macros, so east-west signals cross a column on Metal5 and in the channels.
+
+.. table:: Zones, west to east
+
+   ============================ ========== ============================================================
+   zone                         width (um) contents
+   ============================ ========== ============================================================
+   ingress                      110        FIFO, NCO, wipe-off, fill, clk_smp tree
+   FFT column                   805        CS0 over CS1, TW over WB0, WB1 over WB2, WB3 over a channel
+   FFT datapath                 350        butterfly lanes, crossbars, twiddle unit, window unit
+   matrix and grid column       805        CM0 over CM1, CM2 over CM3, NG0 over NG1, NG2 over NG3
+   block phase and link         345        corner turn, Doppler FFT, grid adder, peaks, control, link
+   ============================ ========== ============================================================
+
+A column of 805 um holds the 784.48 um macro with a 10 um halo on each
+side.
+
+4.3 Pins
+--------
+
+Pins sit at the middle of the zone that uses them: the snapshot stream,
+``clk_smp`` and ``rst_smp_n`` on the west edge, the sequencer link and
+``rst_acq_n`` on the east edge, ``clk_acq`` at the centre of the north edge
+and the scan pins on the south edge under the FFT datapath.
+
+4.4 Outline at freeze
+---------------------
+
+The outline at RTL freeze is recorded in the run records together with the
+measured cell area that set it.
+
+5 Power grid
+============
+
+The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1
+vertical straps, which are also the block's VDD and VSS pins. Every SRAM gets
+Metal5 stripes across its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
+TopMetal2 carries no wire of the block. The integration notes assume chip
+TopMetal2 rails at a 100 um pitch per net, and their crossings with the
+TopMetal1 straps are the sources of the static drop analysis. The block's
+share of the drop is at most 2% of the supply on each rail. The expected
+power is about 100 mW at the typical corner.
+
+6 Clock tree
+============
+
+``clk_acq`` reaches about 5,000 registers, the clock gates and 15 macro clock
+pins from the north pin. The macro clock pins are taken off the tree
+builder's macro tree and driven from an earlier branch, so that they arrive
+about 0.9 ns before the registers at the slow corner and at least 0.35 ns
+before them at the fast corner. The offset is set by the macros' input hold
+(``A_DIN`` 1.06 ns at the slow corner), which a register launching on the
+same edge would otherwise miss, and it also shortens the read path of
+5.58 ns (with derate). The macros' input setup is negative, so their inputs
+keep more than 5 ns of slack. Register skew is held to 150 ps in each domain,
+and the fanout limit of 8 of the kit binds the tree too. ``clk_smp`` has its
+own small tree in the ingress zone.
+
+7 Timing plan
+=============
+
+The RTL is pipelined so that every register-to-register path fits 7.188 ns
+at placement, with scan, clock gates, 5% derates and uncertainty in. The
+known long paths are the macro read path, the read crossbar, the multiplier
+stages, the corner-turn address and the peak insertion. The first stepping
+is implemented and signed off at 7.405 ns. The second stepping is reached
+from that routed database by at most three timing ECO rounds that resize,
+buffer, clone or move cells on at most 4% of the instances, with no new
+register and with the RTL, outline, pins, macros and clock tree unchanged.
