@@ -192,7 +192,7 @@ Counters saturate at 65535 and are cleared only by ``rst_acq_n``.
 The engine is idle, loading a table, or running a hypothesis. A twiddle load
 lasts from its header to its last payload word. A code load lasts from its
 header until the code spectrum is stored, at most 10,000 cycles after its last
-word. Each packet is handled as the table below gives.
+word with two butterfly lanes and 20,000 with one. Each packet is handled as the table below gives.
 
 .. table:: Packet handling
 

@@ -178,7 +178,7 @@ module acq_ingress (
 
   acq_clock_gate u_fill_gate (
     .clk         (clk),
-    .enable      (filling | chip_active),
+    .enable      (filling | chip_active | chip_fill_start),
     .test_enable (scan_en),
     .gated_clk   (clk_fill)
   );
@@ -248,10 +248,12 @@ module acq_ingress (
 
   assign half_beat = odd_half ? head_beat[31:16] : head_beat[15:0];
 
+  // A reset that is already low when simulation starts gives this gated
+  // register no edge, so the chip fill reloads the group as well.
   always_ff @(posedge clk_fill or negedge rst_n) begin
     if (!rst_n) begin
       group <= 9'h1ff;
-    end else if (restart | abort) begin
+    end else if (restart | abort | chip_fill_start) begin
       group <= 9'h1ff;
     end else if (write_sample | write_chip) begin
       group <= group + 9'd1;

@@ -6,8 +6,9 @@
 package acq_pkg;
 
   // ---------------------------------------------------------------- sizing
-  // Butterfly lanes of the FFT datapath: 1 or 2.
-  parameter int BUTTERFLIES = 2;
+  // Butterfly lanes of the FFT datapath: 1 or 2. One lane gives the cell
+  // count nearest the planned 32,000 at the first synthesis.
+  parameter int BUTTERFLIES = 1;
 
   parameter int FFT_POINTS     = 2048;
   parameter int FFT_WORDS      = 1024;
