@@ -1,0 +1,166 @@
+# ============================================================================
+# Makefile
+# Implementation flow and checks of the acquisition engine
+# ============================================================================
+
+BUILD_DIR ?= build
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+PYTHON    ?= python3
+
+BUILD   := $(abspath $(BUILD_DIR))
+WORK    := $(BUILD)/orfs
+STAMPS  := $(BUILD)/stamps
+RESULTS := $(WORK)/results/ihp-sg13g2/acq_engine/base
+LOGS    := $(WORK)/logs/ihp-sg13g2/acq_engine/base
+REPORTS := $(WORK)/reports/ihp-sg13g2/acq_engine/base
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_LEFS    = $(foreach m,256x48 256x32 256x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+PYTHON_EXE  ?= /opt/eda/bin/python3
+
+export FLOW_HOME PDK_ROOT
+
+# The platform lists sg13g2_slgcp_1 in DONT_USE_CELLS, but the RTL instantiates
+# it for every clock gate, so the list is given here without it.
+DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+         DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+         WORK_HOME=$(WORK) \
+         NUM_CORES=$(NUM_CORES) \
+         VERILOG_FILES="$(abspath $(RTL_FILES))" \
+         DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+SETTINGS   = flow/config.mk flow/floorplan.mk
+SDC        = constraints/func.sdc constraints/shift.sdc
+FLOORPLAN  = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl flow/tracks.tcl flow/fastroute.tcl
+PLACEMENT  = flow/scan_stitch.tcl flow/port_buffers.tcl flow/supply_connect.tcl
+CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
+
+.PHONY: all synth size floorplan place cts route final views ci clean FORCE
+all: place
+
+# ============================================================================
+# Stage stamps
+# ============================================================================
+# A stage reruns when the hash of its inputs changes, whatever the file dates.
+# Each hash covers the files, the RTL list and the hash of the stage before.
+
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo "$(abspath $(RTL_FILES))"; cat $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call stage_hash,synth,$(RTL_FILES) flow/config.mk constraints/func.sdc))
+$(eval $(call stage_hash,floorplan,$(STAMPS)/synth.hash $(SETTINGS) $(SDC) $(FLOORPLAN)))
+$(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SETTINGS) $(SDC) $(PLACEMENT) $(CHECKS)))
+$(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(SETTINGS)))
+$(eval $(call stage_hash,route,$(STAMPS)/cts.hash $(SETTINGS)))
+$(eval $(call stage_hash,final,$(STAMPS)/route.hash $(SETTINGS)))
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
+$(STAMPS)/place.hash:     $(STAMPS)/floorplan.hash
+$(STAMPS)/cts.hash:       $(STAMPS)/place.hash
+$(STAMPS)/route.hash:     $(STAMPS)/cts.hash
+$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(STAMPS)/synth.done
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $< $@
+
+# Writes flow/floorplan.mk from the measured area. Run it when the RTL has
+# grown or shrunk, and commit the result.
+size: $(STAMPS)/synth.done
+	RESULTS_DIR=$(RESULTS) FLOW_DIR=$(CURDIR)/flow $(OPENROAD) -log $(BUILD)/size.log flow/size.tcl
+
+# ============================================================================
+# Floorplan, macros, pins and power grid
+# ============================================================================
+
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	$(ORFS) do-floorplan
+	cp $< $@
+
+# ============================================================================
+# Placement, scan stitching and checks
+# ============================================================================
+
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place
+	$(MAKE) --no-print-directory place-checks
+	cp $< $@
+
+.PHONY: place-checks
+place-checks:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_check_func CHECK_MODE=func
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_9_check_shift CHECK_MODE=shift
+	@if grep -n "STA-[0-9]*.*not found" $(LOGS)/3_9_check_*.log $(LOGS)/2_1_floorplan.log; then \
+	  echo "place-checks: a constraint matches nothing"; exit 1; fi
+	$(CHECK_FLOORPLAN)
+	$(MAKE) --no-print-directory pictures
+
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --settings flow/config.mk \
+                    --floorplan $(RESULTS)/2_floorplan.def --placed $(RESULTS)/3_place.def \
+                    --chains $(REPORTS)/scan_chains.rpt
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) flow/pictures.py --def $(RESULTS)/3_place.def --out $(BUILD) \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+
+# ============================================================================
+# Clock tree, routing and final views (stock stages)
+# ============================================================================
+
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) do-route
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-final
+	cp $< $@
+
+views: final
+	mkdir -p $(BUILD)/views
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(BUILD)/views/
+	cp $(RESULTS)/1_2_yosys.v $(BUILD)/views/acq_engine_synth.v
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci:
+	$(PYTHON) model/test_model.py
+	signoff run signoff/acq_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(MAKE) --no-print-directory place
+	signoff run signoff/acq_engine.toml --early $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN)
+
+clean:
+	rm -rf $(WORK) $(STAMPS) $(BUILD)/*.log $(BUILD)/*.png $(BUILD)/views
+include flow/checks.mk

@@ -1,0 +1,28 @@
+# ============================================================================
+# checks.mk
+# Reset, scan shift and clock tree checks
+# ============================================================================
+
+CHECKS_DIR    = $(BUILD)/checks
+XPROP_NETLIST ?=
+SCAN_DESIGN   ?= $(RESULTS)/3_place.odb
+SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
+CLOCK_ODB     ?= $(RESULTS)/4_cts.odb
+
+.PHONY: xprop scan-shift clock-report
+
+# RTL by default; XPROP_NETLIST=path runs a gate netlist instead.
+xprop:
+	CHECKS_DIR=$(CHECKS_DIR) scripts/xprop_reset.sh $(XPROP_NETLIST)
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_DESIGN) --work $(CHECKS_DIR)/scan \
+	  $(if $(wildcard $(SCAN_REPORT)),--chains $(SCAN_REPORT))
+
+# One session a corner, so that no view of the other corner mixes in.
+clock-report:
+	mkdir -p $(CHECKS_DIR)/clock
+	failed=0; for corner in slow fast; do \
+	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(OPENROAD) -log $(CHECKS_DIR)/clock/$$corner.log scripts/clock_report.tcl || failed=1; \
+	done; exit $$failed
