@@ -1,0 +1,21 @@
+=======================
+Acquisition Engine Runs
+=======================
+
+.. ============================================================================
+.. runs.rst
+.. Table of implementation runs
+.. ============================================================================
+
+The runs that decided something are listed below, newest last. Slack is at
+the slow corner for setup and at the fast corner for hold, in ns, with the
+clock ideal before the tree.
+
+.. table:: Runs
+
+   ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
+   commit   stage     clk_acq (ns) WNS      TNS      hold     overflow  DRC   cell area    record
+   ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
+   7aa23fc  synthesis 7.405        --       --       --       --        --    --           synth_trial.rst
+   7aa23fc  placement 7.405        +0.096   0        -0.277   not run   --    736,884 um2  place_first.rst
+   ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
