@@ -1,0 +1,77 @@
+=================================
+Acquisition Engine Verification
+=================================
+
+.. ============================================================================
+.. verification.rst
+.. Model, testbench, unit benches and own checks
+.. ============================================================================
+
+1 Reference model
+=================
+
+The bit-exact reference model follows the functional specification step by
+step and writes the testbench cases of ``tests/cases``. Its own tests check
+the bank schedule of all 21 passes and of the code load's 11 passes (no bank
+accessed twice in a cycle, every word visited once), the twiddle reflection
+against cosine and sine, the Doppler FFT against a floating-point FFT, and a
+synthetic satellite. The satellite check generates a C/A code with a code
+delay, carrier and code Doppler, data-bit changes, noise and 2-bit
+quantization, and shows that the fixed-point model and a floating-point
+version of the same processing find the strongest peak in the same delay
+and Doppler bin. The schedule test is also run on a deliberately wrong
+schedule, which it rejects.
+
+2 Testbench
+===========
+
+The self-checking testbench ``acq_engine_tb`` drives the engine only through
+its ports and checks every reply packet, every result word against its case,
+and the handshake and reset rules of the interface specification in every
+run. Its runs are listed below.
+
+.. table:: Testbench runs
+
+   ========================== =========================================================================
+   run                        scenario
+   ========================== =========================================================================
+   ``test=workload``          two blocks, stream always valid; prints the period, block and lane figures
+   ``test=stalls``            stream stalls, result back-pressure with refused packets and an abort
+   ``test=packet_errors``     words without the marker, unknown types, wrong lengths, saturating counts
+   ``test=abort``             abort when idle, after a twiddle load, during a code load, in mid-fill
+   ``test=load_order``        code before twiddles, twiddles after code, loads back to back
+   ``test=windows``           window starts, configuration changed while running
+   ``test=acq_reset``         rst_acq_n alone in a twiddle packet and in mid-fill, first word after it
+   ``test=smp_reset``         rst_smp_n alone in mid-fill with a full pending-error register
+   ``test=reset_length``      resets of the minimum length, alone and together, in each transfer cycle
+   ``test=snapshot``          stale beats of an earlier snapshot in the FIFO, a snapshot that replays
+   ========================== =========================================================================
+
+The work-buffer assertions of ``acq_fft`` (no bank accessed twice in a
+cycle, every word written exactly eight macro edges after its read) are
+active in every run.
+
+3 Unit benches
+==============
+
+Each unit has a bench in ``tests/unit`` that compares it bit-exactly with a
+reference script of its rules, run by the ``run.sh`` of its folder. The FFT
+bench runs at one and at two lanes.
+
+4 Own checks
+============
+
+The checks below cover what the sign-off command does not judge. Each was
+seen to fail on a deliberately broken input.
+
+.. table:: Own checks
+
+   ======================================= =====================================================
+   check                                   what it holds
+   ======================================= =====================================================
+   ``scripts/check_floorplan.py``          utilization, outline, halos, pin sides, macro
+                                           orientation, chains, routing and grid layers
+   ``scripts/xprop_reset.sh``              no control output unknown after reset (Icarus)
+   ``scripts/scan_shift.py``               every chain shifts a pattern end to end in shift mode
+   ``scripts/clock_report.tcl``            register skew, insertion delay, macro clock offset
+   ======================================= =====================================================
