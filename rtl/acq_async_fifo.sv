@@ -29,6 +29,7 @@ module acq_async_fifo (
   logic [3:0]  read_gray_synced;
   logic        push;
   logic        full_next;
+  logic        ready;
 
   logic [3:0]  read_binary;
   logic [3:0]  read_binary_next;
@@ -53,7 +54,7 @@ module acq_async_fifo (
     );
   end
 
-  assign push              = s_axis_tvalid & s_axis_tready;
+  assign push              = s_axis_tvalid & ready;
   assign write_binary_next = acq_reset_seen ? 4'd0 : write_binary + {3'd0, push};
   assign write_gray_next   = write_binary_next ^ (write_binary_next >> 1);
   assign full_next         = write_gray_next == {~read_gray_synced[3:2], read_gray_synced[1:0]};
@@ -64,13 +65,17 @@ module acq_async_fifo (
     if (!smp_rst_n) begin
       write_binary  <= 4'd0;
       write_gray    <= 4'd0;
-      s_axis_tready <= 1'b0;
+      ready         <= 1'b0;
     end else begin
       write_binary  <= write_binary_next;
       write_gray    <= write_gray_next;
-      s_axis_tready <= ~acq_reset_seen & ~full_next;
+      ready         <= ~acq_reset_seen & ~full_next;
     end
   end
+
+  // A reset that is already low when simulation starts gives the ready
+  // register no edge before the first clock, so the reset also masks it.
+  assign s_axis_tready = ready & smp_rst_n;
 
   always_ff @(posedge clk_smp) begin
     if (push) begin

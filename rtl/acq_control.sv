@@ -119,10 +119,12 @@ module acq_control (
   logic [31:0] config_slip_rate;
   logic [15:0] config_block_count;
 
+  // Each gate stays open while the reset is low: a reset that is already low
+  // when simulation starts gives these registers no edge otherwise.
   for (genvar k = 0; k < 4; k++) begin : g_config_gate
     acq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (config_we[k]),
+      .enable      (config_we[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (config_clk[k])
     );

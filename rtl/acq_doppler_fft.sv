@@ -58,7 +58,7 @@ module acq_doppler_fft (
   // The input arrives in 4,096 consecutive cycles, so the count alone marks
   // the end of the block.
   always_ff @(posedge clk) begin
-    if (active && in_last) begin
+    if (rst_n && active && in_last) begin
       assert (count == 13'd4094);
     end
   end

@@ -249,9 +249,13 @@ module acq_grid (
   assign total     = {1'b0, old_value} + {1'b0, addend};
   assign new_value = (addend_over || total[16]) ? 16'hffff : total[15:0];
 
+  // The lane is written with constant indices: a variable part-select write
+  // reads in Yosys as a shift by a negative offset, which Verilator drops.
   always_ff @(posedge data_clk) begin
     if (stage_valid[4]) begin
-      word[16 * update_index[1:0] +: 16] <= new_value;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (update_index[1:0] == 2'(lane)) word[16 * lane +: 16] <= new_value;
+      end
       value       <= new_value;
       value_first <= update_index == 12'd0;
       cell_index  <= update_index;

@@ -183,9 +183,11 @@ module acq_ingress (
     .gated_clk   (clk_fill)
   );
 
+  // The chip gate stays open while the reset is low: a reset that is already
+  // low when simulation starts gives the chip staging no edge otherwise.
   acq_clock_gate u_chip_gate (
     .clk         (clk),
-    .enable      (chip_active),
+    .enable      (chip_active | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_chip)
   );

@@ -67,8 +67,9 @@ module acq_link
   logic             rx_pop;
   logic             rx_valid;
   logic [31:0]      rx_word;
+  logic             rx_ready;
 
-  assign rx_push  = seq_cfg_valid & seq_cfg_ready;
+  assign rx_push  = seq_cfg_valid & rx_ready;
   assign rx_valid = rx_full[rx_read_ptr];
   assign rx_word  = rx_entry[rx_read_ptr];
 
@@ -92,14 +93,18 @@ module acq_link
       rx_full       <= 2'b00;
       rx_write_ptr  <= 1'b0;
       rx_read_ptr   <= 1'b0;
-      seq_cfg_ready <= 1'b0;
+      rx_ready      <= 1'b0;
     end else begin
       rx_full       <= rx_full_next;
-      seq_cfg_ready <= ~&rx_full_next;
+      rx_ready      <= ~&rx_full_next;
       if (rx_push) rx_write_ptr <= ~rx_write_ptr;
       if (rx_pop)  rx_read_ptr  <= ~rx_read_ptr;
     end
   end
+
+  // A reset that is already low when simulation starts gives the output
+  // registers no edge before the first clock, so the reset also masks them.
+  assign seq_cfg_ready = rx_ready & rst_n;
 
   // ==========================================================================
   // Header check
@@ -268,6 +273,7 @@ module acq_link
   logic [7:0]  status_tag;
 
   logic        tx_active;
+  logic        tx_valid;
   logic [1:0]  tx_kind;
   logic [3:0]  tx_index;
   logic        claim;
@@ -278,7 +284,7 @@ module acq_link
   logic        claim_status;
 
   // A new packet is claimed only into an empty output register.
-  assign claim = ~tx_active & ~seq_res_valid
+  assign claim = ~tx_active & ~tx_valid
                & (result_pending | sample_error_valid | start_error_valid
                   | pending_error_valid | (|events));
 
@@ -407,7 +413,7 @@ module acq_link
   end
 
   assign result_busy = result_pending
-                     | ((tx_kind == KIND_RESULT) & (tx_active | seq_res_valid));
+                     | ((tx_kind == KIND_RESULT) & (tx_active | tx_valid));
 
   // ==========================================================================
   // Transmitter
@@ -424,7 +430,7 @@ module acq_link
   logic [31:0] result_word;
 
   // Only the load enable of the transmit registers depends on seq_res_ready.
-  assign tx_load = ~seq_res_valid | seq_res_ready;
+  assign tx_load = ~tx_valid | seq_res_ready;
 
   // ---------------------------------------------------------------- header of the claimed packet
   always_comb begin
@@ -518,14 +524,17 @@ module acq_link
     if (!rst_n) begin
       tx_active     <= 1'b0;
       tx_index      <= '0;
-      seq_res_valid <= 1'b0;
+      tx_valid      <= 1'b0;
       seq_res_data  <= '0;
     end else if (tx_load) begin
       tx_active     <= next_active;
       tx_index      <= next_index;
-      seq_res_valid <= claim | tx_active;
+      tx_valid      <= claim | tx_active;
       seq_res_data  <= next_data;
     end
   end
+
+  // Masked by the reset as seq_cfg_ready is.
+  assign seq_res_valid = tx_valid & rst_n;
 
 endmodule
