@@ -14,7 +14,10 @@ The engine is controlled by a baseband sequencer over two 32-bit valid/ready
 links on ``clk_acq``, one for configuration packets in and one for result
 packets out. Samples arrive on a 32-bit AXI4-Stream sink on ``clk_smp``. The
 values that the engine computes are defined in the functional specification.
-Every output is driven by a register and no input reaches an output
+Every output is driven by a register. The handshake outputs
+``s_axis_tready``, ``seq_cfg_ready`` and ``seq_res_valid`` are also gated
+low by the synchronized reset of their domain, so they are low from the
+moment a reset is asserted. In function mode no input reaches an output
 combinationally.
 
 2 Ports
