@@ -41,6 +41,10 @@ SDC        = constraints/func.sdc constraints/shift.sdc
 FLOORPLAN  = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACEMENT  = flow/scan_stitch.tcl flow/port_buffers.tcl flow/supply_connect.tcl
 CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
+CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
+             flow/cts_post.tcl
+ROUTING    = flow/backend.mk flow/global_route.tcl
+FINAL      = flow/backend.mk
 
 .PHONY: all synth size floorplan place cts route final views ci clean FORCE
 all: place
@@ -61,9 +65,9 @@ endef
 $(eval $(call stage_hash,synth,$(RTL_FILES) flow/config.mk constraints/func.sdc))
 $(eval $(call stage_hash,floorplan,$(STAMPS)/synth.hash $(SETTINGS) $(SDC) $(FLOORPLAN)))
 $(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SETTINGS) $(SDC) $(PLACEMENT) $(CHECKS)))
-$(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(SETTINGS)))
-$(eval $(call stage_hash,route,$(STAMPS)/cts.hash $(SETTINGS)))
-$(eval $(call stage_hash,final,$(STAMPS)/route.hash $(SETTINGS)))
+$(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(SETTINGS) $(CLOCK_TREE)))
+$(eval $(call stage_hash,route,$(STAMPS)/cts.hash $(SETTINGS) $(ROUTING)))
+$(eval $(call stage_hash,final,$(STAMPS)/route.hash $(SETTINGS) $(FINAL)))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/place.hash:     $(STAMPS)/floorplan.hash
@@ -137,12 +141,18 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
 	cp $< $@
 
+# Global route alone, to judge congestion and timing before detailed routing.
+.PHONY: grt
+grt: $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt
+
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	cp $< $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-final
+	$(ORFS) do-gds
 	cp $< $@
 
 views: final

@@ -49,5 +49,8 @@ set_input_delay {*}$outside 0.0 [get_ports {rst_acq_n rst_smp_n}]
 # The resets are asserted asynchronously and reach every flop through the scan
 # bypass, so their paths are bounded in delay only.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_acq_n rst_smp_n}]
+# Through the bypass a reset also reaches outputs (seq_res_valid, seq_cfg_ready,
+# s_axis_tready), which the tester strobes with its output share on top of that bound.
+set_max_delay [expr {7.0 + $tester_max}] -ignore_clock_latency -from [get_ports {rst_acq_n rst_smp_n}] -to [all_outputs]
 # An asynchronous assertion has no hold relation to the tester clock.
 set_false_path -hold -from [get_ports {rst_acq_n rst_smp_n}]

@@ -9,7 +9,22 @@ SCAN_DESIGN   ?= $(RESULTS)/3_place.odb
 SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
 CLOCK_ODB     ?= $(RESULTS)/4_cts.odb
 
-.PHONY: xprop scan-shift clock-report
+.PHONY: xprop scan-shift clock-report stitched-netlist power-sources
+
+NETLIST_ODB ?= $(RESULTS)/3_place.odb
+POWER_ODB   ?= $(RESULTS)/6_final.odb
+
+# The stitched netlist for xprop: make stitched-netlist xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v
+stitched-netlist:
+	mkdir -p $(CHECKS_DIR)
+	NETLIST_ODB=$(NETLIST_ODB) NETLIST_OUT=$(CHECKS_DIR)/stitched.v \
+	  $(OPENROAD) -log $(CHECKS_DIR)/stitched.log flow/write_netlist.tcl
+
+# Feed points of the static drop analysis, for [power] in signoff/acq_engine.toml.
+power-sources:
+	mkdir -p $(CHECKS_DIR)
+	POWER_ODB=$(POWER_ODB) POWER_SOURCES_OUT=$(CHECKS_DIR)/power_sources.toml \
+	  $(OPENROAD) -log $(CHECKS_DIR)/power_sources.log flow/power_sources.tcl
 
 # RTL by default; XPROP_NETLIST=path runs a gate netlist instead.
 xprop:

@@ -64,12 +64,10 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supply_connect.tcl
 export SCAN_CHAINS            = 8
-export HOLD_SLACK_MARGIN      = 0.03
 export TNS_END_PERCENT        = 100
 
-# ---------------------------------------------------------------- clock tree
-export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 100
+# ---------------------------------------------------------------- clock tree, routing, final
+include $(FLOW_DIR)/backend.mk
 
 # ---------------------------------------------------------------- run
 export OR_SEED             = 1

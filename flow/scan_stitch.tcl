@@ -94,6 +94,27 @@ proc first_stage {inst} {
   return [regexp {(^|\.)stage1(\$|_reg|\[|$)} [$inst getName]]
 }
 
+# A chain ends on a flop that the reset tree clears, so that scan_out is
+# known after reset in function mode. A flop without a reset has RESET_B
+# on a tie cell.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} { return 0 }
+  set net [$reset getNet]
+  if {[$net getSigType] in {POWER GROUND}} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    return 1
+  }
+  return 0
+}
+
+proc chain_end {inst} {
+  return [expr {![first_stage $inst] && [has_reset $inst]}]
+}
+
 proc output_net {block inst} {
   set q [$inst findITerm Q]
   if {[$q getNet] eq "NULL"} {
@@ -110,10 +131,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 9021 "scan chain $chain has no flops"
   }
   for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![first_stage [lindex $flops $index]]} break
+    if {[chain_end [lindex $flops $index]]} break
   }
   if {$index < 0} {
-    utl::error FLW 9022 "scan chain $chain holds only synchronizer first stages"
+    utl::error FLW 9022 "scan chain $chain has no reset flop outside a synchronizer first stage"
   }
   set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
 

@@ -1,0 +1,45 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing and final stage settings
+# ============================================================================
+
+# ---------------------------------------------------------------- clock tree
+# IHP's fanout limit of 8 binds the tree too; CTS_ARGS replaces
+# CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so both are repeated as flags.
+# Obstruction-aware placement moved branch buffers off the SRAM columns by up
+# to 1 mm, which gave 0.9 ns of register skew at the slow corner; without it
+# the legaliser moves them less than 150 um and the skew was 0.48 ns.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                                -no_obstruction_aware
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macros_off.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export CLOCK_BALANCE_TCL      = $(FLOW_DIR)/clock_balance.tcl
+export CLOCK_BALANCE_PAD      = sg13g2_buf_4
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export MACRO_CLOCK_TCL        = $(FLOW_DIR)/macro_clock.tcl
+export MACRO_CLOCK_TRUNK      = sg13g2_buf_16
+export MACRO_CLOCK_BUFFER     = sg13g2_buf_8
+export MACRO_CLOCK_REPEATER   = sg13g2_buf_4
+export MACRO_CLOCK_STAGES     = 7
+export MACRO_CLOCK_PAD        = sg13g2_buf_2
+# Lead of the SRAM clock over the mean register at the slow corner (0.7 to 1.2).
+export MACRO_CLOCK_LEAD       = 0.95
+export SKIP_CTS_REPAIR_TIMING = 1
+# SDC_FILE is unset after the tree; the repair sources this one again.
+export ACQ_FUNC_SDC           = $(PROJECT_ROOT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
+# Timing is repaired after the tree; repair at global route takes long at
+# this size and is left out.
+export SKIP_INCREMENTAL_REPAIR       = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
+
+# ---------------------------------------------------------------- detailed route and fill
+# Decap cells break M1.b on IHP, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

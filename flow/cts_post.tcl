@@ -1,0 +1,41 @@
+# ============================================================================
+# cts_post.tcl
+# SRAM clock branch, port budgets and repair after the tree
+# ============================================================================
+
+# ---------------------------------------------------------------- clock buffers
+# insert_buffer appends a number to the names that it is given: the buffer
+# and its output net are renamed to the plain name.
+proc clock_buffer {net pins cell name location} {
+  set buffer [insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
+                -buffer_name $name -net_name $name -location $location]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  $inst rename $name
+  [[$inst findITerm X] getNet] rename $name
+  return $name
+}
+
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# The SRAM pins are still off the tree here; their branch follows the
+# registers' balanced arrival.
+source $::env(CLOCK_BALANCE_TCL)
+source $::env(MACRO_CLOCK_TCL)
+
+# ---------------------------------------------------------------- port budgets
+# The SDC counts port budgets from the mean register arrival once the tree
+# exists. SDC_FILE is unset at this stage, hence a variable of the flow's own.
+set ::clock_tree_built 1
+source $::env(ACQ_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- repair
+# Setup and hold at both corners (CORNERS), with HOLD_SLACK_MARGIN.
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
