@@ -26,14 +26,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
 # ---------------------------------------------------------------- test pins
-# The flow leaves scan_en free (SCAN_PINS_FREE) so that the shift paths get hold repair.
-if {![info exists ::env(SCAN_PINS_FREE)]} {
-  # Scan shift off in function.
-  set_case_analysis 0 [get_ports scan_en]
-}
-# Reset synchronizers in use in function. Held in the flow too: a free
-# scan_mode times its reset bypass into s_axis_tready as a clk_acq to clk_smp
-# crossing, which repair cannot meet and which function never has.
+# Scan shift off in function.
+set_case_analysis 0 [get_ports scan_en]
+# Reset synchronizers in use in function.
 set_case_analysis 0 [get_ports scan_mode]
 
 # ---------------------------------------------------------------- drive and load

@@ -38,8 +38,6 @@ export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7405
 export ABC_AREA               = 1
 
-# The shift paths get hold repair only while the scan pins are free.
-export SCAN_PINS_FREE = 1
 
 # ---------------------------------------------------------------- floorplan
 include $(FLOW_DIR)/floorplan.mk

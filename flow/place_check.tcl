@@ -13,8 +13,7 @@ define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
 
-# The flow frees the scan pins; each mode here reads its own SDC as signed off.
-unset -nocomplain ::env(SCAN_PINS_FREE)
+# Each mode reads its own SDC as signed off.
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
