@@ -19,4 +19,5 @@ clock ideal before the tree.
    7aa23fc  synthesis 7.405        --       --       --       --        --    --           synth_trial.rst
    7aa23fc  placement 7.405        +0.096   0        -0.277   not run   --    736,884 um2  place_first.rst
    7af651a  global rt 7.405        -1.21    -25.6    +0.03    0         --    57% util.    cts_grt_first.rst
+   d360f7d  placement 7.405        -0.115   -0.447   -0.276   not run   --    53% util.    place_second.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================

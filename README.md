@@ -14,21 +14,26 @@ reported. The block holds 15 SRAM macros and about 32,000 logic cells.
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the design
-is placed at 7.405 ns. The clock tree, routing, GDS and the full sign-off run
-are in progress; the design is **not signed off**. Open items stand in
-`signoff/pending` and `tb/pending`.
+The RTL, the reference model and the testbench are complete, the testbench
+passes on the RTL and on the synthesized netlist, and the design is placed
+at 7.405 ns within 5% of the period. The designed clock tree and global
+route are built, but setup is missed by 1.21 ns after the tree and the
+register skew target is missed, so detailed routing, the GDS and the whole
+sign-off run have not been made. The design is **not signed off**, and the
+RTL is not frozen yet. Open items stand in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_acq` period, first stepping | 7.405 ns | placed setup WNS +0.096 ns, slow corner, ideal clocks | runs/place_first.rst |
+| `clk_acq` period, first stepping | 7.405 ns | placed setup WNS -0.115 ns (ideal clocks); after the tree -1.21 ns in the run before | runs/place_second.rst, runs/cts_grt_first.rst |
 | `clk_acq` period, second stepping | 7.188 ns | not run (ECO after freeze) | |
 | cycles per period x butterflies | at most 25,000 | 22,272 x 1 | bench `test=workload` |
 | cycles added per block | at most 4,500 | 4,162 | bench `test=workload` |
 | testbench on RTL | 10 runs pass | 10 of 10 pass | `signoff --only lock,design,bench` |
 | coverage, lines and branches | 90% | passes | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | open, see pending | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants` |
 | starting utilization | 53% | 52.9% | runs/place_first.rst |
+| register clock skew | 150 ps | 780 ps (slow), missed | runs/cts_grt_first.rst |
+| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 0.87 to 0.98 ns, 0.57 to 0.61 ns | runs/cts_grt_first.rst |
 | outline aspect ratio | 1.6:1 | 1.598:1 (2458.56 x 1538.46 um core) | runs/place_first.rst |
 | static IR drop | 2% per rail | not run | |
 
