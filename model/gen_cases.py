@@ -138,8 +138,10 @@ def sign_words(data_sign, blocks):
 # Cases
 # ============================================================================
 
+# cn0_step_dbhz: C/N0 from block 1 on, with the same noise, carrier and bits
 Case = namedtuple("Case", "name seed beats blocks start prn code_prn delay "
-                  "carrier_hertz doppler_bin slip_rate cn0_dbhz bit_phase")
+                  "carrier_hertz doppler_bin slip_rate cn0_dbhz bit_phase "
+                  "cn0_step_dbhz", defaults=(None,))
 
 WINDOW_SATELLITE = dict(seed=2, beats=8192, blocks=1, prn=19, code_prn=19,
                         delay=50.0, carrier_hertz=-1500.0, doppler_bin=29,
@@ -159,6 +161,9 @@ CASES = [
     Case("noise", seed=4, beats=8192, blocks=1, start=512, prn=None,
          code_prn=11, delay=0.0, carrier_hertz=3000.0, doppler_bin=0,
          slip_rate=1500, cn0_dbhz=0.0, bit_phase=0),
+    Case("gain_step", seed=5, beats=16384, blocks=2, start=1234, prn=23,
+         code_prn=23, delay=1234.0, carrier_hertz=-2000.0, doppler_bin=29,
+         slip_rate=178, cn0_dbhz=35.0, bit_phase=5, cn0_step_dbhz=75.0),
 ]
 
 
@@ -173,6 +178,13 @@ def build_case(case):
     snapshot = satellite_snapshot(case.seed, case.beats, case.prn, case.delay,
                                   nco_freq, case.doppler_bin, case.slip_rate,
                                   case.cn0_dbhz, case.bit_phase)
+    if case.cn0_step_dbhz is not None:
+        stepped = satellite_snapshot(case.seed, case.beats, case.prn, case.delay,
+                                     nco_freq, case.doppler_bin, case.slip_rate,
+                                     case.cn0_step_dbhz, case.bit_phase)
+        block = model.PERIOD_BEATS * model.PERIODS
+        snapshot = Snapshot(snapshot.beats[:block] + stepped.beats[block:],
+                            snapshot.data_sign)
     if case.prn is None:
         rng = np.random.default_rng(case.seed + 1000)
         signs = [int(rng.integers(0, 2 ** 32)) for _ in range(case.blocks)]

@@ -773,7 +773,7 @@ module acq_engine_tb;
     logic [7:0] signs_tag;
     packet_t    packet;
 
-    watchdog_limit = 1200000 * LANE_SCALE;
+    watchdog_limit = 1400000 * LANE_SCALE;
     load_case("workload");
     ensure_tables();
     send_case_config();
@@ -830,10 +830,26 @@ module acq_engine_tb;
     expect_status(abort_tag, EV_ABORT);
     expect_quiet(2000, "after the abort of block 1");
 
-    // clean hypothesis
+    // clean hypothesis, its first block phase held for a sign word
     stream_gap_pct = 0;
     ready_mode     = READY_HIGH;
-    run_case("noise");
+    load_case("gain_step");
+    ensure_tables();
+    send_case_config();
+    start_tag = new_tag();
+    send_start(start_tag);
+    wait_sent();
+    stream_case();
+    wait_beats(BEATS_PER_BLOCK, "block 0");
+    expect_quiet(int'((period_accept[PERIODS - 1] - period_accept[PERIODS - 2]) * 5 / 4),
+                 "while block 0 waits for its sign word");
+
+    // The block phase starts two cycles after the first word, as the second
+    // one arrives: it is queued in the cycle that pops the first.
+    send_signs(case_signs[0]);
+    send_signs(case_signs[1]);
+    wait_sent();
+    finish_hypothesis(start_tag);
   endtask
 
   // ==========================================================================
@@ -964,7 +980,10 @@ module acq_engine_tb;
   task automatic test_abort();
     logic [7:0] tag;
     logic [7:0] twiddle_tag;
+    logic [7:0] code_tag;
+    logic [7:0] reload_tag;
     logic [7:0] tags [0:3];
+    packet_t    packet;
 
     watchdog_limit = 700000 * LANE_SCALE;
     load_case("window_1");
@@ -1006,7 +1025,20 @@ module acq_engine_tb;
     push(32'h0);
     expect_error(tag, ERROR_SIGNS_FULL, TYPE_SIGNS);
     probe_status("with a full sign queue");
-    load_code();
+
+    // abort right after the last CODE word, the code sent again at once
+    code_tag   = new_tag();
+    tag        = new_tag();
+    reload_tag = new_tag();
+    send_code(code_tag);
+    send_abort(tag);
+    send_code(reload_tag);
+    wait_sent();
+    next_packet(packet, 20000, "STATUS of the abort after the last CODE word");
+    check_status(packet, tag, EV_LOST | EV_ABORT, 1'b0, 1'b0);
+    exp_code_valid = 1'b1;
+    expect_status(reload_tag, EV_CODE, CODE_LOAD_CYCLES + 100);
+    foreach (case_code[i]) engine_code[i] = case_code[i];
 
     // running, mid-fill of period 3
     send_case_config();
@@ -1095,8 +1127,18 @@ module acq_engine_tb;
     load_case("window_1");
     ensure_tables();
     send_case_config();
+
+    // stale beats of an unrelated snapshot ahead of the case
+    stream_from_start(1'b1, MAX_BEATS);
+    wait_cycles(200);
     tag = new_tag();
-    begin_hypothesis(tag);
+    send_start(tag);
+    send_signs(case_signs[0]);
+    wait_sent();
+    wait_beats(120, "unrelated snapshot");
+    stream_stop();
+    wait_cycles(300);
+    stream_case();
 
     // next configuration while running, with unused bits set and a block count of 0
     wait_beats(3 * BEATS_PER_PERIOD, "period 3");
@@ -1420,25 +1462,7 @@ module acq_engine_tb;
   // ==========================================================================
 
   task automatic test_snapshot();
-    logic [7:0] tag;
-
-    watchdog_limit = 1000000 * LANE_SCALE;
-    load_case("window_1");
-    ensure_tables();
-    send_case_config();
-
-    // stale beats of an unrelated snapshot ahead of the case
-    stream_from_start(1'b1, MAX_BEATS);
-    wait_cycles(200);
-    tag = new_tag();
-    send_start(tag);
-    send_signs(case_signs[0]);
-    wait_sent();
-    wait_beats(120, "unrelated snapshot");
-    stream_stop();
-    wait_cycles(300);
-    stream_case();
-    finish_hypothesis(tag);
+    watchdog_limit = 500000 * LANE_SCALE;
 
     // snapshot shorter than a block
     load_case("snapshot_short");
