@@ -42,15 +42,8 @@ set_output_delay {*}$outside -max $tester_max $tester_out
 set_output_delay {*}$outside -min 0.0         $tester_out
 
 # ---------------------------------------------------------------- resets
-# The resets have no share of the period because they are asynchronous.
-# Their 7.0 ns bound below counts from the pin, so the input delay is zero.
-set_input_delay {*}$outside 0.0 [get_ports {rst_acq_n rst_smp_n}]
-
-# The resets are asserted asynchronously and reach every flop through the scan
-# bypass, so their paths are bounded in delay only.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_acq_n rst_smp_n}]
-# Through the bypass a reset also reaches outputs (seq_res_valid, seq_cfg_ready,
-# s_axis_tready), which the tester strobes with its output share on top of that bound.
-set_max_delay [expr {7.0 + $tester_max}] -ignore_clock_latency -from [get_ports {rst_acq_n rst_smp_n}] -to [all_outputs]
-# An asynchronous assertion has no hold relation to the tester clock.
-set_false_path -hold -from [get_ports {rst_acq_n rst_smp_n}]
+# In shift the tester drives the resets in step with its clock, through the
+# synchronizer bypass, so they take the same share as every other port.
+set tester_resets [get_ports {rst_acq_n rst_smp_n}]
+set_input_delay {*}$outside -max $tester_max $tester_resets
+set_input_delay {*}$outside -min 0.0         $tester_resets

@@ -1074,12 +1074,6 @@ to     = ["u_ingress.u_fifo.head_beat"]
 reason = "FIFO words are held until the synchronised write pointer shows them, and only then read"
 
 [[crossing]]
-scheme = "other"
-modes  = ["shift"]
-from   = ["rst_acq_n", "rst_smp_n"]
-reason = "in shift, scan_mode bypasses the reset synchronisers so that the tester drives the flop resets directly"
-
-[[crossing]]
 scheme = "reset"
 modes  = ["func"]
 from   = ["rst_acq_n"]
