@@ -75,3 +75,40 @@ seen to fail on a deliberately broken input.
    ``scripts/scan_shift.py``               every chain shifts a pattern end to end in shift mode
    ``scripts/clock_report.tcl``            register skew, insertion delay, macro clock offset
    ======================================= =====================================================
+
+5 Results
+=========
+
+The sign-off command's function checks on the RTL of commit 7af651a with
+the testbench of the commit that added the ``gain_step`` case give the
+results below.
+
+.. table:: Function results
+
+   ============== =================================================================
+   check          result
+   ============== =================================================================
+   bench          10 of 10 runs pass, 37 to 48 s in all depending on machine load
+   mutants        28 of 30 caught over all modules, 17 of 20 in control logic
+   coverage       passes (90% of lines and branches), on the RTL before commit 7af651a
+   gatesim        passes on the synthesized netlist; the final netlist is not built yet
+   ============== =================================================================
+
+The surviving mutants change nothing that the ports can show, so no test
+at the ports catches them. They are listed below.
+
+.. table:: Surviving mutants
+
+   ============================= =====================================================================
+   place                         change and why it stays hidden
+   ============================= =====================================================================
+   ``acq_fft.sv`` ``wb_req``     loses its reset; the write enable is still reset, so only a read
+                                 during reset remains
+   ``acq_sync.sv`` ``stage1``    loses its reset; the sample-reset state falls one cycle early while
+                                 the FIFO is still flushed
+   ``acq_grid.sv`` ``abort``     no longer clears ``stage_last``; the stray flag comes with
+                                 ``cell_valid`` low
+   ``acq_grid.sv`` stage 4       loads every cycle; the Doppler output has no gaps inside a block
+   ``acq_sram_256x48.sv``        ``read_pending`` loses its reset; the read register is always
+                                 reloaded before use
+   ============================= =====================================================================

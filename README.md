@@ -30,7 +30,7 @@ RTL is not frozen yet. Open items stand in `signoff/pending`.
 | cycles added per block | at most 4,500 | 4,162 | bench `test=workload` |
 | testbench on RTL | 10 runs pass | 10 of 10 pass | `signoff --only lock,design,bench` |
 | coverage, lines and branches | 90% | passes | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | starting utilization | 53% | 52.9% | runs/place_first.rst |
 | register clock skew | 150 ps | 780 ps (slow), missed | runs/cts_grt_first.rst |
 | SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 0.87 to 0.98 ns, 0.57 to 0.61 ns | runs/cts_grt_first.rst |
