@@ -66,3 +66,16 @@ Detailed routing, fill, GDS and the whole sign-off run were not started,
 because timing was not nearly met at global route. Shift-mode hold is not
 repaired by the flow since the scan pins are held, and is left to the next
 run.
+
+5 Second run, scan pins held
+============================
+
+With ``scan_en`` and ``scan_mode`` held in the flow (commit d360f7d), the
+repair after the tree found 34 setup endpoints in place of 4,972 and ended
+at a setup WNS of -0.14 ns and a hold WNS of +0.04 ns in the flow's own
+two-corner view. The SRAM clocks again led the register mean (target
+1.988 ns against a mean of 2.938 ns at the slow corner). Global route ended
+without overflow, and its antenna repair removed all 164 violations with
+96 jumpers and 157 diodes, but it took 119 minutes, mostly in the antenna
+repair's repeated routing, so detailed routing could not be started within
+the session.

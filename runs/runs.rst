@@ -20,4 +20,5 @@ clock ideal before the tree.
    7aa23fc  placement 7.405        +0.096   0        -0.277   not run   --    736,884 um2  place_first.rst
    7af651a  global rt 7.405        -1.21    -25.6    +0.03    0         --    57% util.    cts_grt_first.rst
    d360f7d  placement 7.405        -0.115   -0.447   -0.276   not run   --    53% util.    place_second.rst
+   d360f7d  global rt 7.405        -0.14    --       +0.04    0         --    --           cts_grt_first.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
