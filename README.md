@@ -17,8 +17,9 @@ reported. The block holds 15 SRAM macros and about 32,000 logic cells.
 The RTL, the reference model and the testbench are complete, the testbench
 passes on the RTL and on the synthesized netlist, and the design is placed
 at 7.405 ns within 5% of the period. The designed clock tree and global
-route are built, but setup is missed by 1.21 ns after the tree and the
-register skew target is missed, so detailed routing, the GDS and the whole
+route are built (setup WNS -0.14 ns after the tree in the latest run, no
+global-route overflow), but the register skew target is missed and timing
+is not yet met, so detailed routing, the GDS and the whole
 sign-off run have not been made. The design is **not signed off**, and the
 RTL is not frozen yet. Open items stand in `signoff/pending`.
 
