@@ -43,8 +43,8 @@ PLACEMENT  = flow/scan_stitch.tcl flow/port_buffers.tcl flow/supply_connect.tcl
 CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
 CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
              flow/cts_post.tcl
-ROUTING    = flow/backend.mk flow/global_route.tcl
-FINAL      = flow/backend.mk
+ROUTING    = flow/route.mk flow/global_route.tcl
+FINAL      = flow/route.mk
 
 .PHONY: all synth size floorplan place cts route final views ci clean FORCE
 all: place
@@ -161,12 +161,42 @@ views: final
 	cp $(RESULTS)/1_2_yosys.v $(BUILD)/views/acq_engine_synth.v
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+# From a clean checkout: the flow to GDS, the whole signoff run in both modes
+# and at both corners, then the project's own checks on the final database.
+# Hours long: not part of CI. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+
+SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_ARGS ?=
+FINAL_ODB     = $(RESULTS)/6_final.odb
+
+.PHONY: signoff own-checks
+signoff: final
+	status=0; \
+	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Scan shift through every chain, four-state reset simulation, register skew,
+# insertion and SRAM clock offset, and utilization as the plan defines it,
+# all on the final database. Each runs; the target fails if any failed.
+own-checks: final
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(FINAL_ODB) && \
+	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	$(CHECK_FLOORPLAN) || status=1; \
+	exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
 ci:
 	$(PYTHON) model/test_model.py
-	signoff run signoff/acq_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/acq_engine.toml --early $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN)

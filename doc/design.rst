@@ -137,8 +137,25 @@ and the scan pins on the south edge under the FFT datapath.
 4.4 Outline at freeze
 ---------------------
 
-The outline at RTL freeze is recorded in the run records together with the
-measured cell area that set it.
+The RTL is frozen at commit 7af651a, the last commit that changed ``rtl/``.
+Measured on its synthesized netlist with tie cells split, synthesis buffers
+removed and every flop swapped to its scan twin (``make size``), the
+scan-inserted logic is 46,315 cells (6,056 flops) of 737,091 um2, and the
+15 SRAMs take 1,264,693 um2. At 53% of the core and 1.6:1 this gives the
+outline below, with the core on the 0.48 um site and 3.78 um row grid.
+
+.. table:: Outline at RTL freeze
+
+   ====================== ============================ ======================
+   item                   size (um)                    area
+   ====================== ============================ ======================
+   die                    2478.72 x 1558.62            3.863 mm2
+   core                   2458.56 x 1538.46            3.782 mm2, 1.598:1
+   core margin            10.08 on each side           --
+   ====================== ============================ ======================
+
+Later RTL changes need a reason from a report, a review or a failing test,
+and are listed in the run records with that reason.
 
 5 Power grid
 ============

@@ -90,25 +90,34 @@ results below.
    ============== =================================================================
    bench          10 of 10 runs pass, 37 to 48 s in all depending on machine load
    mutants        28 of 30 caught over all modules, 17 of 20 in control logic
-   coverage       passes (90% of lines and branches), on the RTL before commit 7af651a
+   coverage       98.8% of lines (1,361 of 1,377) and 97.3% of branches (605 of 622)
+                  from all ten runs together, against 90%; no exclusion
    gatesim        passes on the synthesized netlist; the final netlist is not built yet
    ============== =================================================================
 
-The surviving mutants change nothing that the ports can show, so no test
-at the ports catches them. They are listed below.
+The surviving mutants change nothing that the ports can show, so no test at
+the ports catches them. The design check holds the bench to the ports, and
+gatesim runs the same bench on netlists without the RTL's hierarchy, so
+assertions on internal signals cannot answer them either. They are listed
+below.
 
 .. table:: Surviving mutants
 
    ============================= =====================================================================
    place                         change and why it stays hidden
    ============================= =====================================================================
-   ``acq_fft.sv`` ``wb_req``     loses its reset; the write enable is still reset, so only a read
-                                 during reset remains
-   ``acq_sync.sv`` ``stage1``    loses its reset; the sample-reset state falls one cycle early while
-                                 the FIFO is still flushed
-   ``acq_grid.sv`` ``abort``     no longer clears ``stage_last``; the stray flag comes with
-                                 ``cell_valid`` low
-   ``acq_grid.sv`` stage 4       loads every cycle; the Doppler output has no gaps inside a block
-   ``acq_sram_256x48.sv``        ``read_pending`` loses its reset; the read register is always
-                                 reloaded before use
+   ``acq_fft.sv`` ``wb_req``     bank 0 loses its reset. The write enable is still reset, so the only
+                                 change is one read strobe at the first edge of a reset, which no
+                                 output uses
+   ``acq_sync.sv`` ``stage1``    ``u_smp_reset_sync`` loses its reset. When ``rst_acq_n`` rises with
+                                 the sample side out of reset, the sample-reset state falls one edge
+                                 early, but the write-pointer synchronisers share that reset and
+                                 show no beat before the second edge either
+   ``acq_grid.sv`` ``abort``     no longer clears ``stage_last``. The stray flag reaches
+                                 ``cell_last`` with ``cell_valid`` low, which ``acq_peak`` ignores,
+                                 and the grid is already stopped
+   ``acq_grid.sv`` stage 4       ``addend`` loads every cycle. Each cell that uses it was loaded at
+                                 the edge before, so no output can change
+   ``acq_sram_256x48.sv``        ``read_pending`` of ``u_wb0`` loses its reset. The read register
+                                 is always reloaded by a read before its word is used
    ============================= =====================================================================

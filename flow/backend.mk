@@ -1,6 +1,6 @@
 # ============================================================================
 # backend.mk
-# Clock tree, routing and final stage settings
+# Clock tree settings; routing and final settings are in route.mk
 # ============================================================================
 
 # ---------------------------------------------------------------- clock tree
@@ -19,7 +19,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macros_off.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CLOCK_BALANCE_TCL      = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_PAD      = sg13g2_buf_4
-export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_BALANCE_TOLERANCE = 0.04
 export MACRO_CLOCK_TCL        = $(FLOW_DIR)/macro_clock.tcl
 export MACRO_CLOCK_TRUNK      = sg13g2_buf_16
 export MACRO_CLOCK_BUFFER     = sg13g2_buf_8
@@ -33,13 +33,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ACQ_FUNC_SDC           = $(PROJECT_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 
-# ---------------------------------------------------------------- global route
-export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
-# Timing is repaired after the tree; repair at global route takes long at
-# this size and is left out.
-export SKIP_INCREMENTAL_REPAIR       = 1
-export MAX_REPAIR_ANTENNAS_ITER_GRT  = 5
-
-# ---------------------------------------------------------------- detailed route and fill
-# Decap cells break M1.b on IHP, so the rows get plain fill.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+include $(FLOW_DIR)/route.mk

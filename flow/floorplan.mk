@@ -4,10 +4,10 @@
 # ============================================================================
 
 # Written by 'make size' from the synthesized netlist with its tie cells split,
-# buffers removed and flops swapped: 46330 cells (6056 flops), 736884 um2
+# buffers removed and flops swapped: 46315 cells (6056 flops), 737091 um2
 # of cells and 1264693 um2 of macros at 53% of the core.
 
-export CELL_AREA_UM2  = 736884
+export CELL_AREA_UM2  = 737091
 export MACRO_AREA_UM2 = 1264693
 export CORE_UTIL_PCT  = 53
 export CORE_WIDTH_UM  = 2458.56

@@ -6,10 +6,14 @@
 include = "signoff/acq_engine.limits.toml"
 design  = "design.json"
 
+# A copy of a finished build elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/acq_engine/base/1_2_yosys.v"
-odb   = "build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.odb"
-gds   = "build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.gds"
+synth = "$build/orfs/results/ihp-sg13g2/acq_engine/base/1_2_yosys.v"
+odb   = "$build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.odb"
+gds   = "$build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

@@ -1,0 +1,22 @@
+# ============================================================================
+# route.mk
+# Global route, detailed route, fill and final stage settings
+# ============================================================================
+
+# ---------------------------------------------------------------- global route
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
+# Timing is repaired after the tree; repair at global route takes long at
+# this size and is left out.
+export SKIP_INCREMENTAL_REPAIR       = 1
+# Antenna repair at global route took 119 minutes of a 5_1_grt step at this
+# size (runs/cts_grt_first.rst, second run), mostly in the repeated global
+# routing around the inserted jumpers. The repair is left to the detailed
+# route, which inserts diodes on the routed wires and routes again: global
+# route then took 3 minutes, detailed route 11 and the first antenna round
+# 10 (162 violations, 390 diodes).
+export SKIP_ANTENNA_REPAIR           = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
+
+# ---------------------------------------------------------------- detailed route and fill
+# Decap cells break M1.b on IHP, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
