@@ -42,11 +42,11 @@ FLOORPLAN  = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
 PLACEMENT  = flow/scan_stitch.tcl flow/port_buffers.tcl flow/supply_connect.tcl
 CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
 CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
-             flow/cts_post.tcl
+             flow/cts_post.tcl flow/shift_hold.tcl
 ROUTING    = flow/route.mk flow/global_route.tcl
 FINAL      = flow/route.mk
 
-.PHONY: all synth size floorplan place cts route final views ci clean FORCE
+.PHONY: all synth size floorplan place cts route final views routed-picture ci clean FORCE
 all: place
 
 # ============================================================================
@@ -139,6 +139,7 @@ final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	cp $< $@
 
 # Global route alone, to judge congestion and timing before detailed routing.
@@ -154,6 +155,11 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	$(ORFS) do-final
 	$(ORFS) do-gds
 	cp $< $@
+
+# The routed layout for the run records, drawn from the GDS.
+routed-picture: final
+	$(PYTHON_EXE) flow/routed_picture.py --gds $(RESULTS)/6_final.gds \
+	  --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(BUILD)/routed.png
 
 views: final
 	mkdir -p $(BUILD)/views

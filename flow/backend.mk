@@ -32,5 +32,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SDC_FILE is unset after the tree; the repair sources this one again.
 export ACQ_FUNC_SDC           = $(PROJECT_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
+# Routed wires came out longer than the placement estimate: the first routed
+# database broke slew and capacitance on 356 pins (runs/route_first.rst).
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+# Shift-mode hold after the tree, from its own SDC (shift_hold.tcl).
+export ACQ_SHIFT_SDC          = $(PROJECT_ROOT)/constraints/shift.sdc
 
 include $(FLOW_DIR)/route.mk

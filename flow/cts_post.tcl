@@ -5,13 +5,14 @@
 
 # ---------------------------------------------------------------- clock buffers
 # insert_buffer appends a number to the names that it is given: the buffer
-# and its output net are renamed to the plain name.
+# is renamed to the plain name and its output net to the name with _clk.
+# A net and a cell of one name break the Verilog netlist.
 proc clock_buffer {net pins cell name location} {
   set buffer [insert_buffer -net $net -load_pins [get_pins $pins] -buffer_cell $cell \
                 -buffer_name $name -net_name $name -location $location]
   set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
   $inst rename $name
-  [[$inst findITerm X] getNet] rename $name
+  [[$inst findITerm X] getNet] rename ${name}_clk
   return $name
 }
 
@@ -31,7 +32,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
-# Setup and hold at both corners (CORNERS), with HOLD_SLACK_MARGIN.
+# Slew and capacitance first, with SLEW_MARGIN and CAP_MARGIN, then setup and
+# hold at both corners (CORNERS) with HOLD_SLACK_MARGIN.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

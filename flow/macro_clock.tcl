@@ -54,7 +54,7 @@ foreach column {west east} offset {-20.0 20.0} {
     if {[lindex $key 0] ne $column} continue
     foreach sink $sinks { lappend pins [lindex $sink 0] }
   }
-  clock_buffer clkmacro_root $pins $trunk clkmacro_$column \
+  clock_buffer clkmacro_root_clk $pins $trunk clkmacro_$column \
     [list [expr {$root_x + $offset}] [expr {$root_y - 10.0}]]
 }
 
@@ -73,7 +73,7 @@ dict for {key sinks} $pairs {
   set pair_x [expr {$pair_x / [llength $sinks]}]
   set pair_y [lindex [lindex $sinks 0] 2]
   set name clkmacro_p${index}
-  clock_buffer clkmacro_$column $pins $leaf ${name}_0 [list $pair_x $pair_y]
+  clock_buffer clkmacro_${column}_clk $pins $leaf ${name}_0 [list $pair_x $pair_y]
   dict set pair_spot $name [list $pair_x $pair_y]
   set horizontal [expr {abs($pair_x - $root_x)}]
   set length [expr {$horizontal + abs($root_y - $pair_y)}]
@@ -86,7 +86,7 @@ dict for {key sinks} $pairs {
       set x [expr {$pair_x + ($root_x - $pair_x) * ($along - abs($root_y - $pair_y)) / $horizontal}]
       set y $root_y
     }
-    clock_buffer clkmacro_$column ${name}_[expr {$stage - 1}]/A $repeater ${name}_$stage [list $x $y]
+    clock_buffer clkmacro_${column}_clk ${name}_[expr {$stage - 1}]/A $repeater ${name}_$stage [list $x $y]
   }
   incr index
 }

@@ -24,10 +24,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # The Metal5 straps run parallel to the rails, so pdngen finds no via between
 # them and stops on unrepaired channels. A grid of their own drops them from
-# TopMetal1 instead.
+# TopMetal1 instead. The two grids are not checked against each other: with
+# each strap centred on a rail, the rail's via stack to a TopMetal1 strap of
+# the other net shorted through it on Metal5. The straps sit mid-row.
 define_pdn_grid -name straps -voltage_domains CORE
 
-add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 45.36 -offset 11.34
+add_pdn_stripe -grid straps -layer Metal5 -width 2.2 -pitch 45.36 -offset 13.23
 
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 

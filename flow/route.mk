@@ -5,9 +5,10 @@
 
 # ---------------------------------------------------------------- global route
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
-# Timing is repaired after the tree; repair at global route takes long at
-# this size and is left out.
-export SKIP_INCREMENTAL_REPAIR       = 1
+# Repair with global-route parasitics: the first routed database, repaired
+# only on placement parasitics, missed setup by 1.97 ns behind nets of over
+# 200 fF on one-drive cells (runs/route_first.rst).
+export SKIP_INCREMENTAL_REPAIR       = 0
 # Antenna repair at global route took 119 minutes of a 5_1_grt step at this
 # size (runs/cts_grt_first.rst, second run), mostly in the repeated global
 # routing around the inserted jumpers. The repair is left to the detailed

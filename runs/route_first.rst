@@ -1,0 +1,110 @@
+Run record: first routed databases
+==================================
+
+.. ============================================================================
+.. route_first.rst
+.. First detailed routes and the first whole sign-off run
+.. ============================================================================
+
+1 Runs
+======
+
+The frozen RTL of commit 7af651a was taken to a routed database twice at
+7.405 ns. The first run (``build`` of the flow before commit 833aae5) kept
+the leaf-based clock padding and stopped during its antenna rounds. The
+second run (commit 833aae5) balanced ``clk_acq`` by register group, buffered
+the scan ports, and reached a filled GDS, on which ``signoff run`` was made
+whole with 12 cores.
+
+.. table:: Stage times of the second run, 8 and 6 threads
+
+   ============================== ==========
+   stage                          minutes
+   ============================== ==========
+   synthesis to placement         4
+   clock tree and repair          7
+   global route                   3
+   detailed route and antennas    35
+   final reports and GDS          2
+   ============================== ==========
+
+2 First run
+===========
+
+Global route without antenna repair took 3 minutes in place of 119, and
+detailed route 11 minutes with no violation. The antenna repair after it
+found 162 violations and inserted 390 diodes, but each of its rounds took
+about 10 minutes in ``checkAntennaViolations``, and one violation was still
+left after three rounds. The log also showed why so many nets broke the
+rule::
+
+   [WARNING GRT-0281] Net scan_en has a large fanout of 6076 terminals.
+
+The function SDC holds ``scan_en`` at 0, and both ``buffer_ports`` and
+``repair_design`` skip a net under case analysis, so the port drove every
+scan-enable pin through one net. The run was stopped before the final stage.
+
+3 Second run
+============
+
+With the scan ports buffered in their own step, detailed route left 5
+antenna violations in place of 162, and two rounds cleared them. The clock
+tree after repair gave a setup WNS of -0.03 ns and a hold WNS of +0.04 ns in
+the flow's own view.
+
+.. table:: Register arrival of clk_acq after the tree, slow corner, from scripts/clock_report.tcl
+
+   ============================ ================= ============== =============
+   clock balance                insertion (ns)    skew (ns)      pad buffers
+   ============================ ================= ============== =============
+   by leaf buffer, first run    2.488 to 3.403    0.914          2,789
+   by register group            2.918 to 3.410    0.492          2,284
+   ============================ ================= ============== =============
+
+The groups of the second run lie within 0.12 ns of each other except the
+64 write-data registers of the corner turn. The tree builder stood several
+branch buffers of their gated subtree over the SRAM column, and the
+legaliser moved them by up to 150 um, which made the subtree 0.4 ns late.
+The obstruction-aware mode was tried on the placed database and spread the
+raw tree further (2.35 to 3.33 ns against 2.47 to 2.98 ns), so it was not
+taken.
+
+4 Sign-off of the second run
+============================
+
+The whole run found the faults below. Each was fixed in the flow for the
+next run, and none called for an RTL change.
+
+.. table:: Findings of the whole run on the second database
+
+   ============================= ============================================= ==============================================
+   check                         finding                                       fix
+   ============================= ============================================= ==============================================
+   rtl, structure, equiv,        the final netlist does not read: a padding    each inserted clock buffer keeps its name and
+   crossings, gatesim, power, ir buffer and its output net had one name        its output net takes the name with ``_clk``
+   routing                       VDD to VSS on Metal5 at 61.48, 22.68 um       Metal5 straps moved from the rails to
+                                 where a rail's via stack crossed a strap      mid-row (offset 13.23 um)
+   slack, setup                  -1.97 ns, 82 endpoints, behind nets of over   repair_design after the tree with 20% slew
+                                 200 fF on one-drive cells                     and capacitance margin, and repair at global
+                                                                               route with its parasitics
+   electrical                    356 slew and 157 capacitance misses at the    as for setup
+                                 slow corner, SRAM ``A_DOUT`` up to 141 fF
+   slack, hold in function       -0.32 ns into the late corner-turn write      hold repair at global route
+                                 data registers
+   slack, hold and removal in    -2.15 ns on FIFO pointers into their          one tester clock for each clock port, with the
+   shift                         synchronizers, one tester clock reached       crossings bounded as in function mode, and a
+                                 both domains                                  shift-mode hold repair after the tree
+   clocks, port skew in shift    2.18 ns, both domains under one clock         as for shift hold
+   clocks, clock-pin slew        205 ps at one late write-data register        not fixed, see section 3
+   ============================= ============================================= ==============================================
+
+Placement, antenna, grid, macros, corners, coverage, mutants, bench,
+design, size, constraints, exceptions and sdc passed. The DRC and LVS decks
+of that run are recorded in section 5 once they end.
+
+5 Not run
+=========
+
+The project's scan shift simulation and four-state reset simulation could
+not read the final netlist of the second run, for the name clash above.
+The register skew target of 0.15 ns is missed by the write-data subtree.
