@@ -27,7 +27,9 @@ export MACRO_CLOCK_REPEATER   = sg13g2_buf_4
 export MACRO_CLOCK_STAGES     = 7
 export MACRO_CLOCK_PAD        = sg13g2_buf_2
 # Lead of the SRAM clock over the mean register at the slow corner (0.7 to 1.2).
-export MACRO_CLOCK_LEAD       = 0.95
+# The read path into the word registers missed setup by 0.55 ns at global
+# route with 0.95; their inputs keep more than 5 ns, so the lead is 1.10.
+export MACRO_CLOCK_LEAD       = 1.10
 export SKIP_CTS_REPAIR_TIMING = 1
 # SDC_FILE is unset after the tree; the repair sources this one again.
 export ACQ_FUNC_SDC           = $(PROJECT_ROOT)/constraints/func.sdc

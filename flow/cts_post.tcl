@@ -33,7 +33,12 @@ estimate_parasitics -placement
 
 # ---------------------------------------------------------------- repair
 # Slew and capacitance first, with SLEW_MARGIN and CAP_MARGIN, then setup and
-# hold at both corners (CORNERS) with HOLD_SLACK_MARGIN.
+# hold at both corners (CORNERS) with HOLD_SLACK_MARGIN. Liberty allows 2.5 ns
+# of slew, and most gates of the kit come in one drive only, so a one-drive
+# gate at the end of a long wire stayed legal and slow (an o21ai_1 at 1.73 ns
+# on the worst twiddle-multiplier path). The flow repairs to 0.75 ns; the
+# limit goes with the SDC written for the later stages, not with sign-off's.
+set_max_transition 0.75 [current_design]
 repair_design_helper
 repair_timing_helper
 detailed_placement
