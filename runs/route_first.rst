@@ -9,8 +9,8 @@ Run record: first routed databases
 1 Runs
 ======
 
-The frozen RTL of commit 7af651a was taken to a routed database twice at
-7.405 ns. The first run (``build`` of the flow before commit 833aae5) kept
+The frozen RTL of commit 7af651a was taken to a routed database three times
+at 7.405 ns. The first run (``build`` of the flow before commit 833aae5) kept
 the leaf-based clock padding and stopped during its antenna rounds. The
 second run (commit 833aae5) balanced ``clk_acq`` by register group, buffered
 the scan ports, and reached a filled GDS, on which ``signoff run`` was made
@@ -99,12 +99,67 @@ next run, and none called for an RTL change.
    ============================= ============================================= ==============================================
 
 Placement, antenna, grid, macros, corners, coverage, mutants, bench,
-design, size, constraints, exceptions and sdc passed. The DRC and LVS decks
-of that run are recorded in section 5 once they end.
+design, size, constraints, exceptions and sdc passed. LVS found only the
+short above. DRC found 2,468 TopVia1 shapes wider than 0.42 um
+(``TV1.a``), all on the rows where a rail's via stack and a Metal5 strap's
+via array overlapped, which the same move of the straps removes.
 
-5 Not run
+5 Third run
+===========
+
+The third run (commit 5751540) carried every fix of section 4 and was signed
+off whole with ``--record`` (runs/signoff.csv). Global route needed 10 extra
+iterations and ended without overflow, and its repair ended at a setup WNS
+of -0.55 ns on the twiddle multiplier in the flow's view.
+
+.. table:: Whole sign-off run of the third database
+
+   ============================================== =====================================================
+   result                                         checks
+   ============================================== =====================================================
+   pass                                           lock, design, size, bench, coverage, mutants,
+                                                  gatesim (both netlists), equiv, structure, crossings,
+                                                  placement, macros, grid, routing, antenna, power,
+                                                  ir, drc, lvs, corners, parasitics, constrained,
+                                                  exceptions, sdc, goals
+   open                                           slack, electrical, clocks, rtl
+   not applicable                                 frozen, rebuilt, levels, faults
+   ============================================== =====================================================
+
+.. table:: Main figures of the third database
+
+   ============================================== ==============================
+   figure                                         value
+   ============================================== ==============================
+   setup WNS, function mode, slow corner          -3.04 ns (57 endpoints)
+   hold WNS, fast corner                          -0.16 ns (16 endpoints)
+   slew and capacitance misses, slow corner       34 and 69 pins
+   clock-pin slew, typical corner                 367 ps on 19 pins (limit 150)
+   clk_acq register skew, slow and fast corner    0.279 and 0.252 ns
+   SRAM clock ahead of the registers              0.85 to 0.96 ns slow, 0.57 to 0.61 fast
+   power at the workload                          83.3 mW
+   cell area                                      943,169 um2
+   wire length                                    3.11 m
+   ============================================== ==============================
+
+The worst setup path runs from ``u_fft.cycle_pipe`` to a lane's ``code2``
+register through a one-drive gate whose output slews 3.55 ns on a long wire.
+Liberty allows 2.5 ns, so the repair left such gates in place. The clock-pin
+slew comes from balance pads that take over the register pins of a branch
+buffer: placed at the buffer, a ``buf_4`` drove five registers far from it.
+The rtl check pairs the RTL's registers with the netlist's by name and could
+not pair 357 of them (the corner turn's exponent shift register and the
+Doppler rotator's partial products), so the next states of 884 registers
+that read them differ in random cycles. The final netlist is proved equal to
+the synthesized one, and the bench passes on both netlists.
+
+The project's own checks on this database: the scan shift simulation passes
+through all eight chains (6,056 flops), the four-state reset simulation of
+the final netlist passes, the floorplan check passes (52.92% utilization),
+and the clock report fails on the register skew only.
+
+6 Not run
 =========
 
-The project's scan shift simulation and four-state reset simulation could
-not read the final netlist of the second run, for the name clash above.
-The register skew target of 0.15 ns is missed by the write-data subtree.
+The shift-mode hold repair and the two tester clocks were judged on this
+database only. The second stepping was not started.

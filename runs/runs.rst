@@ -9,7 +9,8 @@ Acquisition Engine Runs
 
 The runs that decided something are listed below, newest last. Slack is at
 the slow corner for setup and at the fast corner for hold, in ns, with the
-clock ideal before the tree.
+clock ideal before the tree. Routed figures are the whole sign-off run's,
+with extracted parasitics.
 
 .. table:: Runs
 
@@ -21,4 +22,6 @@ clock ideal before the tree.
    7af651a  global rt 7.405        -1.21    -25.6    +0.03    0         --    57% util.    cts_grt_first.rst
    d360f7d  placement 7.405        -0.115   -0.447   -0.276   not run   --    53% util.    place_second.rst
    d360f7d  global rt 7.405        -0.14    --       +0.04    0         --    --           cts_grt_first.rst
+   833aae5  routed    7.405        -1.97    -47.2    -0.30    0         2468  912,240 um2  route_first.rst
+   5751540  routed    7.405        -3.04    -23.2    -0.16    0         0     943,169 um2  route_first.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================

@@ -10,33 +10,49 @@ the code-Doppler slip, transformed by a 32-point Doppler FFT and added as
 power into a 128 x 32 noncoherent grid, whose eight strongest cells are
 reported. The block holds 15 SRAM macros and about 32,000 logic cells.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, the testbench
-passes on the RTL and on the synthesized netlist, and the design is placed
-at 7.405 ns within 5% of the period. The designed clock tree and global
-route are built (setup WNS -0.14 ns after the tree in the latest run, no
-global-route overflow), but the register skew target is missed and timing
-is not yet met, so detailed routing, the GDS and the whole
-sign-off run have not been made. The design is **not signed off**, and the
-RTL is not frozen yet. Open items stand in `signoff/pending`.
+The RTL, the reference model and the testbench are complete, and the RTL is
+**frozen at commit 7af651a** with the outline below. The block has been taken
+to a routed, filled GDS at the real clock of 7.405 ns and `signoff run` has
+been made whole on it, in both modes (function and scan shift) at the slow,
+typical and fast corners. The design is **not signed off**: setup, hold,
+slew and capacitance, clock-pin slew and the register skew target are still
+missed, and each miss stands in `signoff/pending` with its figure and cause.
+The second stepping (7.188 ns by timing ECO) has not been started.
+
+| outline at RTL freeze | width x height (um) | area |
+|---|---|---|
+| die | 2478.72 x 1558.62 | 3.863 mm2 |
+| core | 2458.56 x 1538.46 (1.598:1) | 3.782 mm2 |
+
+The outline comes from the scan-inserted cell area measured on the frozen
+RTL (737,091 um2 of logic, 1,264,693 um2 of SRAMs) at 53% of the core
+(`make size`, doc/design.rst section 4.4).
+
+The figures below come from the whole `signoff run` on the third routed
+database (flow of commit 5751540, RTL 7af651a) and the project's own checks
+on it, as recorded in runs/route_first.rst and runs/signoff.csv.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_acq` period, first stepping | 7.405 ns | placed setup WNS -0.115 ns (ideal clocks); after the tree -1.21 ns in the run before | runs/place_second.rst, runs/cts_grt_first.rst |
-| `clk_acq` period, second stepping | 7.188 ns | not run (ECO after freeze) | |
+| `clk_acq` period, first stepping | 7.405 ns | routed: setup WNS -3.04 ns (57 endpoints), hold WNS -0.16 ns, missed | runs/route_first.rst |
+| `clk_acq` period, second stepping | 7.188 ns | not started | |
 | cycles per period x butterflies | at most 25,000 | 22,272 x 1 | bench `test=workload` |
 | cycles added per block | at most 4,500 | 4,162 | bench `test=workload` |
-| testbench on RTL | 10 runs pass | 10 of 10 pass | `signoff --only lock,design,bench` |
-| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
+| testbench on RTL and both netlists | 10 runs pass | pass (bench, gatesim) | runs/route_first.rst |
+| coverage, lines and branches | 90% | 98.8% and 97.3% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
-| starting utilization | 53% | 52.9% | runs/place_first.rst |
-| register clock skew | 150 ps | 780 ps (slow), missed | runs/cts_grt_first.rst |
-| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 0.87 to 0.98 ns, 0.57 to 0.61 ns | runs/cts_grt_first.rst |
-| outline aspect ratio | 1.6:1 | 1.598:1 (2458.56 x 1538.46 um core) | runs/place_first.rst |
-| static IR drop | 2% per rail | not run | |
+| DRC, LVS, antennas, routing | clean | clean | runs/route_first.rst |
+| static IR drop | 2% per rail | passes | runs/route_first.rst |
+| power at the workload | about 100 mW | 83.3 mW | runs/route_first.rst |
+| starting utilization | 53% | 52.92% | `scripts/check_floorplan.py` |
+| register clock skew | 150 ps | 279 ps slow, 252 ps fast, missed | `make clock-report` |
+| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 0.85 to 0.96 ns, 0.57 to 0.61 ns | `make clock-report` |
+| scan shift through every chain | 8 chains | passes on the final netlist | `make scan-shift` |
+| no unknown control output after reset | four-state | passes on the final netlist | `make xprop` |
 
 ## Layout of the repository
 
@@ -68,8 +84,18 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,mutants`, the
-flow through placement with its checks, `signoff run --early` on the placed
-database and the floorplan and scan check. `make place`, `make cts`, `make
-route` and `make final` run the flow stage by stage into `build/`, and a
-stage reruns only when the content of its inputs changes.
+It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`,
+the flow through placement with its checks, `signoff run --early` on the
+placed database and the floorplan and scan check. `make place`, `make cts`,
+`make route` and `make final` run the flow stage by stage into `build/`, and
+a stage reruns only when the content of its inputs changes.
+
+    make signoff
+
+rebuilds from a clean checkout to the GDS, runs `signoff run` whole and then
+the project's own checks on the final database (`make own-checks`: scan
+shift through every chain, four-state reset simulation of the final
+netlist, clock skew, insertion and SRAM clock offset, and utilization). It
+takes about 1.5 hours on 8 cores and is not part of CI. `make
+routed-picture` draws the routed layout. `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`.
