@@ -19,6 +19,7 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macros_off.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export CLOCK_BALANCE_TCL      = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_PAD      = sg13g2_buf_4
+export CLOCK_BALANCE_TAKEOVER = sg13g2_buf_8
 export CLOCK_BALANCE_TOLERANCE = 0.04
 export MACRO_CLOCK_TCL        = $(FLOW_DIR)/macro_clock.tcl
 export MACRO_CLOCK_TRUNK      = sg13g2_buf_16

@@ -81,6 +81,20 @@ proc balance_target {groups arrivals} {
   return $target
 }
 
+proc centre_of {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    set spot [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation]
+    set sum_x [expr {$sum_x + [lindex $spot 0]}]
+    set sum_y [expr {$sum_y + [lindex $spot 1]}]
+  }
+  set count [llength $pins]
+  return [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+}
+
+set takeover $::env(CLOCK_BALANCE_TAKEOVER)
 unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -111,9 +125,10 @@ for {set round 0} {$round < 4} {incr round} {
     set master [[[[ord::get_db_block] findInst $driver] getMaster] getName]
     set head $driver
     if {[string match *slgcp* $master] || ![drives_only $driver $pins]} {
-      # A pad of its own takes over the register pins.
+      # A pad of its own takes over the register pins, amid them and one size
+      # up: placed at the driver, a buf_4 gave 367 ps of slew at its pins.
       set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-      set head [clock_buffer $net $pins $pad clkpad_$count [spot_of $driver]]
+      set head [clock_buffer $net $pins $takeover clkpad_$count [centre_of $pins]]
       set ::sta_names($head) $head
       incr count
       incr added

@@ -7,7 +7,9 @@
 # room than the stock flat adjustment. Set here, not in FASTROUTE_TCL, so
 # that the placer's routability estimate does not inflate the cells.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# With the repair to a 0.75 ns slew, 700 more buffers left one-track
+# horizontal overflows along the SRAM column edges at 0.5.
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4 0.15
 # Metal5 carries the east-west signals over the SRAM columns: at 0.15 one
 # gcell at the corner of u_fft.u_wb1 (914, 648) overflowed.
