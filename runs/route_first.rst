@@ -9,7 +9,7 @@ Run record: first routed databases
 1 Runs
 ======
 
-The frozen RTL of commit 7af651a was taken to a routed database three times
+The frozen RTL of commit 7af651a was taken to a routed database five times
 at 7.405 ns. The first run (``build`` of the flow before commit 833aae5) kept
 the leaf-based clock padding and stopped during its antenna rounds. The
 second run (commit 833aae5) balanced ``clk_acq`` by register group, buffered
@@ -158,8 +158,53 @@ through all eight chains (6,056 flops), the four-state reset simulation of
 the final netlist passes, the floorplan check passes (52.92% utilization),
 and the clock report fails on the register skew only.
 
-6 Not run
+6 Fourth and fifth runs
+=======================
+
+The setup misses of the third database sat behind one-drive gates whose
+outputs slewed 1.7 to 3.6 ns on long wires, which Liberty's 2.5 ns limit
+allows. The fourth run (commit 7c58a69) repairs to a slew of 0.75 ns after
+the tree, leads the SRAM clock by 1.10 ns and removes rebuffer chains before
+global route. Its repair after the tree ended at a setup WNS of 0.00 ns, but
+the 700 extra buffers left one-track horizontal overflows along the SRAM
+column edges, and global route stopped after four rounds of 30 iterations.
+The fifth run (commit f3a68d4) derates Metal3 by 0.4 in place of 0.5 and
+places each balance pad that takes over register pins among them, one size
+up. Global route ended without overflow after 16 iterations, at a setup WNS
+of -0.011 ns after its repair, and detailed route and three antenna rounds
+took 45 minutes.
+
+.. table:: Whole sign-off runs of the third and fifth databases
+
+   ============================================== ==================== ====================
+   figure                                         third (5751540)      fifth (f3a68d4)
+   ============================================== ==================== ====================
+   setup WNS, function mode, slow corner          -3.04 ns, 57 ends    -0.037 ns, 1 end
+   hold WNS, worst corner                         -0.16 ns, 16 ends    -0.22 ns, 54 ends
+   slew misses, slow corner                       34 pins              9 pins
+   capacitance misses, slow corner                69 pins              23 pins
+   clock-pin slew, typical corner                 367 ps, 19 pins      218 ps, 7 pins
+   clk_acq register skew, slow and fast corner    0.279 and 0.252 ns   0.262 and 0.334 ns
+   SRAM clock ahead of the registers, slow        0.85 to 0.96 ns      1.04 to 1.13 ns
+   SRAM clock ahead of the registers, fast        0.57 to 0.61 ns      0.64 to 0.68 ns
+   power at the workload                          83.3 mW              85.3 mW
+   cell area                                      943,169 um2          956,314 um2
+   ============================================== ==================== ====================
+
+The fifth database passes DRC, LVS, routing, antennas, grid, IR, power,
+parasitics, corners, equivalence, structure, crossings and gatesim on both
+netlists. The one setup miss runs from ``u_fft.bit_d`` into a lane's
+``a2_im`` register. The hold misses are the scan inputs (``SCD``) of
+``u_fft.wb_wdata`` and neighbouring registers, chain hops whose capture
+clock is late, which the shift-mode repair after the tree judged on
+placement parasitics only. The slew misses are the byte-mask pins of the
+SRAMs, tied constants on long wires that repair_design leaves alone, and
+the capacitance misses are SRAM data outputs (up to 84 fF against 64). The
+rtl check gives the same pairing result as on the third database. The
+project's own checks pass on the fifth database but for the register skew.
+
+7 Not run
 =========
 
-The shift-mode hold repair and the two tester clocks were judged on this
-database only. The second stepping was not started.
+No ECO round has been made on the fifth database, which would take its
+hold misses and its one setup miss. The second stepping was not started.

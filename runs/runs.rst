@@ -24,4 +24,6 @@ with extracted parasitics.
    d360f7d  global rt 7.405        -0.14    --       +0.04    0         --    --           cts_grt_first.rst
    833aae5  routed    7.405        -1.97    -47.2    -0.30    0         2468  912,240 um2  route_first.rst
    5751540  routed    7.405        -3.04    -23.2    -0.16    0         0     943,169 um2  route_first.rst
+   7c58a69  global rt 7.405        0.00     --       +0.03    failed    --    --           route_first.rst
+   f3a68d4  routed    7.405        -0.037   -0.037   -0.14    0         0     956,314 um2  route_first.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================

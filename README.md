@@ -19,9 +19,12 @@ The RTL, the reference model and the testbench are complete, and the RTL is
 to a routed, filled GDS at the real clock of 7.405 ns and `signoff run` has
 been made whole on it, in both modes (function and scan shift) at the slow,
 typical and fast corners. The design is **not signed off**: setup, hold,
-slew and capacitance, clock-pin slew and the register skew target are still
-missed, and each miss stands in `signoff/pending` with its figure and cause.
-The second stepping (7.188 ns by timing ECO) has not been started.
+slew and capacitance, clock-pin slew, the rtl check's register pairing and
+the register skew target are still missed, and each miss stands in
+`signoff/pending` with its figure and cause. No ECO round has been made
+yet; it is the next step for the remaining setup endpoint and the hold
+misses on scan inputs. The second stepping (7.188 ns by timing ECO) has
+not been started.
 
 | outline at RTL freeze | width x height (um) | area |
 |---|---|---|
@@ -32,13 +35,13 @@ The outline comes from the scan-inserted cell area measured on the frozen
 RTL (737,091 um2 of logic, 1,264,693 um2 of SRAMs) at 53% of the core
 (`make size`, doc/design.rst section 4.4).
 
-The figures below come from the whole `signoff run` on the third routed
-database (flow of commit 5751540, RTL 7af651a) and the project's own checks
+The figures below come from the whole `signoff run` on the fifth routed
+database (flow of commit f3a68d4, RTL 7af651a) and the project's own checks
 on it, as recorded in runs/route_first.rst and runs/signoff.csv.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `clk_acq` period, first stepping | 7.405 ns | routed: setup WNS -3.04 ns (57 endpoints), hold WNS -0.16 ns, missed | runs/route_first.rst |
+| `clk_acq` period, first stepping | 7.405 ns | routed: setup WNS -0.037 ns (1 endpoint), hold WNS -0.22 ns (scan inputs), missed | runs/route_first.rst |
 | `clk_acq` period, second stepping | 7.188 ns | not started | |
 | cycles per period x butterflies | at most 25,000 | 22,272 x 1 | bench `test=workload` |
 | cycles added per block | at most 4,500 | 4,162 | bench `test=workload` |
@@ -47,10 +50,10 @@ on it, as recorded in runs/route_first.rst and runs/signoff.csv.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | DRC, LVS, antennas, routing | clean | clean | runs/route_first.rst |
 | static IR drop | 2% per rail | passes | runs/route_first.rst |
-| power at the workload | about 100 mW | 83.3 mW | runs/route_first.rst |
+| power at the workload | about 100 mW | 85.3 mW | runs/route_first.rst |
 | starting utilization | 53% | 52.92% | `scripts/check_floorplan.py` |
-| register clock skew | 150 ps | 279 ps slow, 252 ps fast, missed | `make clock-report` |
-| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 0.85 to 0.96 ns, 0.57 to 0.61 ns | `make clock-report` |
+| register clock skew | 150 ps | 262 ps slow, 334 ps fast, missed | `make clock-report` |
+| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 1.04 to 1.13 ns, 0.64 to 0.68 ns | `make clock-report` |
 | scan shift through every chain | 8 chains | passes on the final netlist | `make scan-shift` |
 | no unknown control output after reset | four-state | passes on the final netlist | `make xprop` |
 
