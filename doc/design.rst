@@ -184,6 +184,15 @@ keep more than 5 ns of slack. Register skew is held to 150 ps in each domain,
 and the fanout limit of 8 of the kit binds the tree too. ``clk_smp`` has its
 own small tree in the ingress zone.
 
+The tree as built differs from this plan in two ways. The SRAM branch leads
+the register mean by 1.10 ns at the slow corner, because with 0.95 ns the
+read path into the word registers missed setup at global route. The tree
+builder leaves the registers of ``clk_acq`` spread over about 0.6 ns, the
+gated subtrees being its coarsest part, and each group of registers on one
+driver is padded with buffers up to the latest group that is not an outlier.
+The routed skew is 0.26 ns at the slow corner (runs/route_first.rst), so the
+150 ps target is still missed.
+
 7 Timing plan
 =============
 

@@ -71,10 +71,14 @@ gives what a reset of one domain alone does. The chip must also:
 ======
 
 Scan is full, with eight chains: chain 0 on the ``clk_smp`` domain and chains
-1 to 7 on ``clk_acq``. In shift both clock pins must carry the same 25 MHz
-tester clock, with ``scan_en`` and ``scan_mode`` high. ``scan_mode`` bypasses
-the reset synchronizers so that the tester drives the resets directly. In
-function both pins must be tied low.
+1 to 7 on ``clk_acq``. In shift each clock pin carries a 25 MHz tester
+clock of its own (40 ns), with ``scan_en`` and ``scan_mode`` high. The two
+need no phase relation, since no chain crosses a domain, and the block is
+signed off with them unrelated. Each port is timed against the clock of its
+domain with 40% of the period outside the block, and ``scan_en`` and
+``scan_mode`` against both. ``scan_mode`` bypasses the reset synchronizers
+so that the tester drives the resets directly, in step with the clock of
+their domain. In function both test pins must be tied low.
 
 6 Power
 =======
