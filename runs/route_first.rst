@@ -208,3 +208,8 @@ project's own checks pass on the fifth database but for the register skew.
 
 No ECO round has been made on the fifth database, which would take its
 hold misses and its one setup miss. The second stepping was not started.
+``make signoff`` has not been run end to end as one command from a clean
+checkout. The fifth database was built by ``make route`` from synthesis in
+an empty build folder, followed by the flow's final stage, and judged by
+``signoff run -D build=FOLDER --record`` and the own checks, as the target
+does in turn.

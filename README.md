@@ -99,6 +99,7 @@ rebuilds from a clean checkout to the GDS, runs `signoff run` whole and then
 the project's own checks on the final database (`make own-checks`: scan
 shift through every chain, four-state reset simulation of the final
 netlist, clock skew, insertion and SRAM clock offset, and utilization). It
-takes about 1.5 hours on 8 cores and is not part of CI. `make
+takes about 1.5 hours on 8 cores and is not part of CI, and it has not yet
+been run end to end as one command (runs/route_first.rst section 7). `make
 routed-picture` draws the routed layout. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`.
