@@ -49,7 +49,7 @@ on it, as recorded in runs/route_first.rst and runs/signoff.csv.
 | coverage, lines and branches | 90% | 98.8% and 97.3% | `signoff --only coverage` |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | DRC, LVS, antennas, routing | clean | clean | runs/route_first.rst |
-| static IR drop | 2% per rail | passes | runs/route_first.rst |
+| static IR drop | 2% per rail | 0.18% VDD, 0.12% VSS | runs/route_first.rst |
 | power at the workload | about 100 mW | 85.3 mW | runs/route_first.rst |
 | starting utilization | 53% | 52.92% | `scripts/check_floorplan.py` |
 | register clock skew | 150 ps | 262 ps slow, 334 ps fast, missed | `make clock-report` |
