@@ -190,8 +190,8 @@ read path into the word registers missed setup at global route. The tree
 builder leaves the registers of ``clk_acq`` spread over about 0.6 ns, the
 gated subtrees being its coarsest part, and each group of registers on one
 driver is padded with buffers up to the latest group that is not an outlier.
-The routed skew is 0.26 ns at the slow corner (runs/route_first.rst), so the
-150 ps target is still missed.
+The routed skew is 0.26 ns at the slow corner (run record "first routed
+databases", section 6), so the 150 ps target is still missed.
 
 7 Timing plan
 =============

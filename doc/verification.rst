@@ -76,11 +76,12 @@ seen to fail on a deliberately broken input.
    ``scripts/clock_report.tcl``            register skew, insertion delay, macro clock offset
    ======================================= =====================================================
 
-``make own-checks`` runs all four on the final database. On the third
-routed database (runs/route_first.rst) the scan shift through all eight
-chains, the four-state reset simulation of the final netlist and the
-floorplan check pass, and the clock report fails on the register skew of
-``clk_acq`` (279 ps at the slow corner against 150 ps).
+``make own-checks`` runs all four on the final database. On the fifth
+routed database (run record "first routed databases", section 6) the scan
+shift through all eight chains, the four-state reset simulation of the
+final netlist and the floorplan check pass, and the clock report fails on
+the register skew of ``clk_acq`` (262 ps at the slow corner against
+150 ps).
 
 5 Results
 =========
@@ -99,7 +100,7 @@ results below.
    coverage       98.8% of lines (1,361 of 1,377) and 97.3% of branches (605 of 622)
                   from all ten runs together, against 90%; no exclusion
    gatesim        passes on the synthesized and on the final netlist, from three random
-                  starts and from all ones (runs/route_first.rst)
+                  starts and from all ones (run record "first routed databases")
    ============== =================================================================
 
 The surviving mutants change nothing that the ports can show, so no test at

@@ -33,11 +33,13 @@ not been started.
 
 The outline comes from the scan-inserted cell area measured on the frozen
 RTL (737,091 um2 of logic, 1,264,693 um2 of SRAMs) at 53% of the core
-(`make size`, doc/design.rst section 4.4).
+(`make size`, Acquisition Engine Design Plan, section 4.4).
 
 The figures below come from the whole `signoff run` on the fifth routed
 database (flow of commit f3a68d4, RTL 7af651a) and the project's own checks
-on it, as recorded in runs/route_first.rst and runs/signoff.csv.
+on it, as the run record "first routed databases" gives them; the run
+column names the record in `runs/`, and `runs/signoff.csv` holds the recorded
+figures.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -100,6 +102,7 @@ the project's own checks on the final database (`make own-checks`: scan
 shift through every chain, four-state reset simulation of the final
 netlist, clock skew, insertion and SRAM clock offset, and utilization). It
 takes about 1.5 hours on 8 cores and is not part of CI, and it has not yet
-been run end to end as one command (runs/route_first.rst section 7). `make
+been run end to end as one command (run record "first routed databases",
+section 7). `make
 routed-picture` draws the routed layout. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`.
