@@ -4,7 +4,7 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- clocks
-# The second stepping sets CLK_ACQ_PERIOD to 7.188.
+# The second stepping sets CLK_ACQ_PERIOD to 7.187 (139.128 MHz, rounded down to the picosecond).
 if {[info exists ::env(CLK_ACQ_PERIOD)]} {
   set clk_acq_period $::env(CLK_ACQ_PERIOD)
 } else {

@@ -69,7 +69,7 @@ period, hold uncertainty 50 ps.
    clock         mode   period                            setup uncertainty
    ============= ====== ================================= ==================
    ``clk_acq``   func   7.405 ns (132 x 1.023 MHz)        0.2222 ns
-   ``clk_acq``   func   7.188 ns (136 x 1.023 MHz), ECO   0.2222 ns
+   ``clk_acq``   func   7.187 ns (136 x 1.023 MHz), ECO   0.2222 ns
    ``clk_smp``   func   15.273 ns (65.472 MHz)            0.4582 ns
    both ports    shift  40.0 ns (25 MHz tester clock)     1.2 ns
    ============= ====== ================================= ==================
@@ -196,7 +196,7 @@ databases", section 6), so the 150 ps target is still missed.
 7 Timing plan
 =============
 
-The RTL is pipelined so that every register-to-register path fits 7.188 ns
+The RTL is pipelined so that every register-to-register path fits 7.187 ns
 at placement, with scan, clock gates, 5% derates and uncertainty in. The
 known long paths are the macro read path, the read crossbar, the multiplier
 stages, the corner-turn address and the peak insertion. The first stepping
@@ -204,3 +204,13 @@ is implemented and signed off at 7.405 ns. The second stepping is reached
 from that routed database by at most three timing ECO rounds that resize,
 buffer, clone or move cells on at most 4% of the instances, with no new
 register and with the RTL, outline, pins, macros and clock tree unchanged.
+
+The ECO can only rework the cones of the paths that fail at 7.187 ns, and
+it keeps the first stepping's clock tree. The fifth routed database, timed at
+7.187 ns on its sign-off parasitics, failed setup on 9 endpoints (WNS
+-0.255 ns, TNS -0.727 ns) whose fan-in cones hold 2,628 instances, which is
+more than the ECO can plausibly rework. The flow's repairs after the tree
+and at global route therefore run with a setup margin of 0.22 ns, the
+difference of the two periods (7.405 - 7.187 = 0.218 ns) rounded up. The
+first stepping is still timed and signed off at 7.405 ns, and the ECO is left
+with what routing and extraction take back.

@@ -35,6 +35,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SDC_FILE is unset after the tree; the repair sources this one again.
 export ACQ_FUNC_SDC           = $(PROJECT_ROOT)/constraints/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
+# The second stepping (7.187 ns) is reached by ECO on this database. Timed at
+# 7.187 ns, the fifth routed database failed on 9 endpoints whose fan-in
+# cones hold 2,628 instances (runs/closure_first.rst), more than an ECO of 4%
+# can rework, so the repairs keep the difference of the two periods in hand.
+export SETUP_SLACK_MARGIN     = 0.22
 # Routed wires came out longer than the placement estimate: the first routed
 # database broke slew and capacitance on 356 pins (runs/route_first.rst).
 export SLEW_MARGIN            = 20

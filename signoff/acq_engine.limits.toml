@@ -83,3 +83,12 @@ max    = 25000                     # 12,500 cycles a period at two butterflies
 [[goal]]
 figure = "bench_block_cycles"
 max    = 4500                      # added by each 32-period block
+
+# ---------------------------------------------------------------- outline
+# Fixed at RTL freeze: die 2478.72 x 1558.62 um, core 2458.56 x 1538.46 um
+# (1.6:1), sized for 53% starting utilization of the scan-inserted netlist.
+
+[[goal]]
+figure = "die_area_um2"
+min    = 3863300
+max    = 3863400                   # 3,863,383 um2

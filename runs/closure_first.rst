@@ -1,0 +1,66 @@
+Run record: closure of the first stepping
+=========================================
+
+.. ============================================================================
+.. closure_first.rst
+.. Sign-off misses of the fifth database and their fixes
+.. ============================================================================
+
+1 Starting point
+================
+
+The fifth routed database (flow commit f3a68d4, RTL 7af651a, run record
+"first routed databases") was SIGNOFF OPEN at 7.405 ns with four sign-off
+items and one own target missed. Each class of miss is taken below with its
+cause, its fix and its figures before and after.
+
+2 Margin for the second stepping
+================================
+
+The fifth database was timed at 7.187 ns, one corner a session, on sign-off's
+extracted parasitics (``scripts/period_margin.tcl``, function mode, logs in
+``checks/margin`` of that build). The same script at 7.405 ns gave exactly
+the sign-off figures, so it reads the database as sign-off does.
+
+.. table:: Function mode setup and hold of the fifth database
+
+   ========== ======= ============ ============ ========= ============ =========
+   period     corner  setup WNS    setup TNS    failing   fan-in cone  hold WNS
+   ========== ======= ============ ============ ========= ============ =========
+   7.405 ns   slow    -0.037 ns    -0.037 ns    1         170          -0.216 ns
+   7.187 ns   slow    -0.255 ns    -0.727 ns    9         2,628        -0.216 ns
+   7.187 ns   fast    +1.421 ns    0            0         0            -0.137 ns
+   ========== ======= ============ ============ ========= ============ =========
+
+The fan-in cone counts every cell between the failing endpoints and their
+launching registers, macros and ports. The 9 endpoints lie in lane 0 of the
+FFT engine (``a2_im``, ``a2_re`` and the twiddle multiplier's partial
+products), and their cones are 2,628 instances, more than the 1,500 that an
+ECO within 4% of the instances can plausibly rework. The flow's repairs after
+the tree and at global route therefore keep a setup margin of 0.22 ns, the
+difference of the two periods, as derived in the design document, section
+"Timing plan".
+
+3 Setup endpoint
+================
+
+The one failing endpoint at 7.405 ns runs from ``u_fft.bit_d[2]`` to
+``u_fft.g_lane[0].u_lane.a2_im[9]``::
+
+   2    0.011    0.083    0.360    3.533 v u_fft.bit_d[2]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+   ...
+   5    0.022    0.155    0.326    6.568 ^ place17606/X (sg13g2_buf_1)
+   7    0.034    0.224    0.301    6.869 ^ place17605/X (sg13g2_buf_1)
+   4    0.017    0.122    0.248    7.117 ^ place17604/X (sg13g2_buf_1)
+   ...
+   1    0.221    0.581    0.624    9.352 v place16757/X (sg13g2_buf_2)
+                 0.601    0.088    9.441 v u_fft.g_lane[0].u_lane.a2_im[9]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                          3.173    3.173   clock network delay (propagated)    launch
+                          2.738   10.143   clock network delay (propagated)    capture
+
+Two causes add up. The capture register is clocked 0.435 ns before the launch
+register, which is the register skew of section 6 with the late derate on
+top. The last stage is a ``buf_2`` that drives 221 fF of wire to the
+register, and three ``buf_1`` of the placement repair stand in series on the
+same path. The fix is the tree's (section 6) and the repair's setup margin
+(section 2), which makes the repair size those buffers.
