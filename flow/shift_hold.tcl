@@ -21,6 +21,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 
+proc report_hold {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set worst [sta::format_time [sta::worst_slack_scene $scene min] 3]
+    set total [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 3]
+    utl::info FLW 9040 [format "shift hold %-10s %-4s worst %7s ns, total negative %8s ns" $stage $corner $worst $total]
+  }
+}
+
+# ---------------------------------------------------------------- restitch
+report_hold "tree"
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+report_hold "restitched"
+
+# ---------------------------------------------------------------- repair
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
@@ -31,6 +47,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+report_hold "repaired"
 report_worst_slack -min
 report_worst_slack -max
 
