@@ -88,3 +88,188 @@ drop analysis assumes chip TopMetal2 rails at a 100 um pitch for each net,
 joined to every TopMetal1 strap that they cross. The block's own share of the
 drop budget is 2% of the supply on each rail, which the chip must add to
 its own drop. The expected power is about 100 mW at the typical corner.
+
+7 Views
+=======
+
+The hand-off views are written from the routed database of each stepping by
+``make views``, into ``build/views/stepping1`` (``clk_acq`` at 7.405 ns,
+from ``6_final.odb``) and ``build/views/stepping2`` (7.187 ns, from the
+database of the ECO rounds, given by ``ECO_ODB`` and ``ECO_GDS``). The target
+stops with a message before any view is written if the second stepping's
+database or GDS is missing. ``make views-stepping1`` writes the first
+stepping alone. The periods are the make variables ``STEPPING1_PERIOD`` and
+``STEPPING2_PERIOD``.
+
+7.1 Contents
+------------
+
+Each stepping's folder holds the views below.
+
+.. table:: Views of one stepping
+
+   ================================= ==============================================
+   file                              content
+   ================================= ==============================================
+   ``acq_engine.gds``                routed GDS with cells and SRAMs, as streamed
+                                     by the flow
+   ``acq_engine.lef``                abstract: signal pins on Metal2 and Metal3,
+                                     VDD and VSS as the TopMetal1 straps,
+                                     obstructions on Metal1 to Metal5
+   ``acq_engine.v``                  logical netlist, without fill, decap, tap
+                                     and antenna cells
+   ``acq_engine_lvs.v``              physical netlist for LVS, every cell with
+                                     its supply pins
+   ``spef/acq_engine_CORNER.spef``   parasitics at the slow, typical and fast
+                                     corner
+   ``lib/acq_engine_CORNER.lib``     timing model of the ``func`` mode at each
+                                     corner
+   ``sdc/acq_engine_MODE.sdc``       constraints of ``func`` and ``shift``
+   ================================= ==============================================
+
+7.2 Generation
+--------------
+
+The abstract is written by ``write_abstract_lef`` from the routed database.
+The VSS pins end 0.41 um short of their straps, so each supply pin is
+widened to its whole strap before the abstract is written. The writer also
+covers the TopMetal1 straps and the span between them with obstructions,
+although nothing but the straps is drawn on that layer. Obstructions are
+therefore kept on Metal1 to Metal5 only, and the LEF check confirms that
+every TopMetal1 shape in the GDS is a pin. The abstract has no antenna
+values.
+
+Parasitics are extracted by OpenRCX with the platform's rules, which hold
+one nominal model. Each corner is extracted and modelled in an OpenROAD
+session of its own, with that corner's Liberty loaded, because with several
+corners loaded the fast model takes the slow clock-to-output delays. The
+corners are given in the table below. The capacitance factors are those of
+the sign-off extraction, and resistance is kept at nominal.
+
+.. table:: Corners of the views
+
+   ======= ==================================== ====================== ===========
+   corner  standard cells                       SRAMs                  capacitance
+   ======= ==================================== ====================== ===========
+   slow    ``sg13g2_stdcell_slow_1p08V_125C``   ``slow_1p08V_125C``    x 1.12
+   typical ``sg13g2_stdcell_typ_1p20V_25C``     ``typ_1p20V_25C``      x 1.00
+   fast    ``sg13g2_stdcell_fast_1p32V_m40C``   ``fast_1p32V_m55C``    x 0.88
+   ======= ==================================== ====================== ===========
+
+The timing model is written by ``write_timing_model`` in the same session,
+after ``constraints/func.sdc`` has been read with ``::clock_tree_built`` set.
+``set_driving_cell`` is left out of that reading, because the model writer
+adds the delay of the clock port's driver to every arc. The writer sets the
+SDC's derates, port delays and loads aside, so the models are nominal and
+the chip applies its own derates to them. Input constraints are scalars at
+zero input slew, and clock-to-output delays are tables over the output load.
+
+The SDC of each mode is read in a typical-corner session with the typical
+SPEF and written back by ``write_sdc``. Port delays then name the register
+nearest the mean clock arrival as their reference pin, so the files stand
+without the helper that the committed SDC sources. They keep the driving
+cells and loads of section 3.
+
+7.3 Checks
+----------
+
+``make views`` runs two checks on every stepping and fails if either fails
+or cannot run.
+
+The LEF check (``scripts/views_check_lef.py``) reads the abstract and the
+GDS, with the layer numbers taken from the platform's GDS map. Every pin
+rectangle must be covered by drawn or pin shapes on the same layer in the
+GDS, with a label of the pin's name inside it. Every label in the top cell
+must belong to a pin. Supply pins must be on TopMetal1 and signal pins on
+Metal2 to Metal5, obstructions must lie on exactly Metal1 to Metal5, and the
+size must equal the extent of the GDS.
+
+The model check (``scripts/views_port_timing.tcl`` and
+``scripts/views_check_model.py``) times each corner twice in the ``func``
+mode: the block flat, from the database and the view's SPEF, and one
+instance of the model under a top with the same ports. Both read the SDC
+without driving cells and derates, and every port delay is replaced by a
+zero delay from the ideal clock edge. The slack of each port is then
+compared with the limits below, where a positive difference means that
+the model is optimistic.
+
+.. table:: Model check limits
+
+   ================ ============================ ============================
+   port slack       model optimistic by at most  model pessimistic by at most
+   ================ ============================ ============================
+   input setup      10 ps                        10 ps
+   input hold       10 ps                        10 ps
+   output setup     10 ps                        150 ps
+   ================ ============================ ============================
+
+The model's clock-to-output is computed with a lumped output load, which
+makes it longer than the block's, so outputs are allowed more pessimism.
+Clock ports, ``scan_en`` and ``scan_mode`` (held by case analysis) and the
+resets (bounded by ``set_max_delay``) are not compared.
+
+Each check was seen to fail on a bad input kept under ``tests/cases``, as
+the table below gives, with the command kept beside each case. Both were
+run on the build5 trial of section 7.4 (logs ``h_views/bad_lef.log`` and
+``h_views/bad_model.log``). The bad model's outputs stay inside the wider
+output limit, so it is the input constraints that reject it.
+
+.. table:: Bad inputs
+
+   ============================ ============================== ===============================
+   case                         fault                          result
+   ============================ ============================== ===============================
+   ``views_lef_pin_moved``      ``s_axis_tdata[0]`` moved 2 um 4 problems: neither pin covered
+                                ``seq_cfg_valid`` on Metal4    nor labelled in the GDS
+   ``views_model_driving_cell`` fast model written with        152 of 195 port slacks outside,
+                                ``set_driving_cell``           every input, by 33 to 87 ps
+   ============================ ============================== ===============================
+
+7.4 Trial on the fifth routed database
+--------------------------------------
+
+The views were made from a copy of the fifth routed database
+(``/var/cache/acq_engine/build5``) in ``/var/cache/acq_engine/h_views/build``,
+log ``h_views/views_all.log``. No ECO database existed yet, so the second
+stepping was made from the same database at 7.187 ns, which tests the
+target and not the ECO. Both steppings together took 8.5 minutes on two
+threads.
+
+The abstract has 127 pins with 190 shapes, and the LEF check passed. The
+logical netlist holds 59,822 instances and the physical one 181,434, the
+difference being 121,315 fill and 297 antenna cells. The ``shift`` SDC is
+0.8 MB, because its crossing bounds list the registers of each domain.
+
+The table below gives the worst ``func`` slacks of the view sessions, which
+time the block without driving cells, and the model check of the first
+stepping. With the driving cells kept, the same sessions gave sign-off's
+``func`` slacks of build5 within 1 ps at every corner (slow -0.037 and
+-0.216 ns, logs ``h_views/scratch/driver_*.log`` and ``bad_model.log``).
+
+.. table:: build5 trial, func mode
+
+   ======= ============== ============== ====== ============== ============= ============= =============
+   corner  setup at 7.405 setup at 7.187 hold   clk_acq tree   inputs        output setup  output hold
+   ======= ============== ============== ====== ============== ============= ============= =============
+   slow    +0.027         -0.191         -0.152 1.706 to 3.201 within 0.1 ps -93 to -80 ps up to +623 ps
+   typical +1.038         +0.961         -0.123 1.055 to 2.134 within 0.1 ps -60 to -50 ps up to +390 ps
+   fast    +1.502         +1.426         -0.125 0.702 to 1.556 within 0.1 ps -39 to -36 ps up to +255 ps
+   ======= ============== ============== ====== ============== ============= ============= =============
+
+Slacks and the ``clk_acq`` tree delays of the models are in ns, and the
+three columns on the right are the model check's differences of the first
+stepping. The shortest ``clk_acq`` tree path leads to the SRAM clock pins,
+which are clocked early on purpose.
+
+7.5 Limits
+----------
+
+The model has a single clock-to-output table, the latest path, so its
+output hold is optimistic. In the trial it was so by up to 623 ps at the
+slow corner and 255 ps at the fast corner, at ``seq_res_valid``. Hold at the
+block's outputs must therefore be timed in the chip with the netlist and
+SPEF, or with at least that margin. The ``shift`` mode has no model, only its
+SDC. Neither netlist has been run through LVS or equivalence against the
+RTL here, the copied GDS gets no DRC of its own, and the SDC files have not
+been read back in a fresh session. The LEF check reads rectangles only and
+fails on a polygon.

@@ -1,0 +1,118 @@
+# ============================================================================
+# views.mk
+# Hand-off views of the routed steppings
+# ============================================================================
+
+VIEWS        = $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODES   = func shift
+RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
+LAYER_MAP    = $(PLATFORM_DIR)/sg13g2.map
+
+# ---------------------------------------------------------------- steppings
+STEPPING1_ODB    ?= $(RESULTS)/6_final.odb
+STEPPING1_GDS    ?= $(RESULTS)/6_final.gds
+STEPPING1_PERIOD ?= 7.405
+
+# The ECO rounds write the second stepping's database. Another path can be
+# given as ECO_ODB, and ECO_GDS if the GDS has another name.
+ECO_ODB          ?= $(WORK)/results/ihp-sg13g2/acq_engine/eco/6_final.odb
+ECO_GDS          ?= $(ECO_ODB:.odb=.gds)
+STEPPING2_PERIOD ?= 7.187
+
+# ---------------------------------------------------------------- one stepping
+stepping1_odb    = $(STEPPING1_ODB)
+stepping1_gds    = $(STEPPING1_GDS)
+stepping1_period = $(STEPPING1_PERIOD)
+stepping2_odb    = $(ECO_ODB)
+stepping2_gds    = $(ECO_GDS)
+stepping2_period = $(STEPPING2_PERIOD)
+
+VIEW_STEPPING ?= stepping1
+VIEW_ODB       = $($(VIEW_STEPPING)_odb)
+VIEW_GDS       = $($(VIEW_STEPPING)_gds)
+VIEW_PERIOD    = $($(VIEW_STEPPING)_period)
+VIEW_DIR       = $(VIEWS)/$(VIEW_STEPPING)
+
+VIEW_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_PERIOD=$(VIEW_PERIOD) \
+           PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES)
+
+.PHONY: views views-stepping1 views-stepping2 view-set view-inputs view-checks view-check-lef view-check-model
+
+# Both steppings or none: a missing second database stops the target
+# before any view is written.
+views:
+	@$(MAKE) --no-print-directory view-inputs VIEW_STEPPING=stepping2
+	$(MAKE) --no-print-directory view-set VIEW_STEPPING=stepping1
+	$(MAKE) --no-print-directory view-set VIEW_STEPPING=stepping2
+
+views-stepping1 views-stepping2: views-%:
+	$(MAKE) --no-print-directory view-set VIEW_STEPPING=$*
+
+view-inputs:
+	@if [ -z "$(VIEW_ODB)" ]; then \
+	  echo "views: no routed database for $(VIEW_STEPPING) (the second stepping's is ECO_ODB)"; exit 1; fi
+	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
+	  if [ ! -f $$file ]; then echo "views: $(VIEW_STEPPING) input $$file does not exist (make eco, or set ECO_ODB)"; exit 1; fi; \
+	done
+
+# ============================================================================
+# Views of one stepping
+# ============================================================================
+# Each corner's parasitics and model come from a session of their own: with
+# several corners loaded, the fast model takes the slow clock-to-output.
+
+view-set: view-inputs
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)/logs
+	cp $(VIEW_GDS) $(VIEW_DIR)/acq_engine.gds
+	$(VIEW_ENV) $(OPENROAD) -log $(VIEW_DIR)/logs/layout.log flow/views/layout_views.tcl
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=constraints/func.sdc \
+	    $(OPENROAD) -log $(VIEW_DIR)/logs/model_$$corner.log flow/views/timing_model.tcl || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  $(VIEW_ENV) VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+	    $(OPENROAD) -log $(VIEW_DIR)/logs/sdc_$$mode.log flow/views/mode_sdc.tcl || exit 1; \
+	done
+	$(MAKE) --no-print-directory view-checks
+
+# ============================================================================
+# Checks of one stepping's views
+# ============================================================================
+# CHECK_LEF, CHECK_LIB_DIR and CHECK_CORNERS put another view under test.
+
+CHECK_LEF     ?= $(VIEW_DIR)/acq_engine.lef
+CHECK_LIB_DIR ?= $(VIEW_DIR)/lib
+CHECK_CORNERS ?= $(VIEW_CORNERS)
+CHECK_DIR     ?= $(VIEW_DIR)/checks
+
+view-checks:
+	status=0; \
+	$(MAKE) --no-print-directory view-check-lef || status=1; \
+	$(MAKE) --no-print-directory view-check-model || status=1; \
+	exit $$status
+
+view-check-lef:
+	mkdir -p $(CHECK_DIR)
+	$(PYTHON_EXE) scripts/views_check_lef.py --lef $(CHECK_LEF) --gds $(VIEW_DIR)/acq_engine.gds \
+	  --map $(LAYER_MAP) > $(CHECK_DIR)/lef.log; \
+	status=$$?; tail -n 20 $(CHECK_DIR)/lef.log; exit $$status
+
+# The block's slacks come from the database and the view's SPEF, the model's from
+# one instance of the Liberty cell, both in the func mode.
+view-check-model:
+	mkdir -p $(CHECK_DIR)
+	status=0; for corner in $(CHECK_CORNERS); do \
+	  rm -f $(CHECK_DIR)/block_$$corner.tsv $(CHECK_DIR)/model_$$corner.tsv; \
+	  common="VIEW_CORNER=$$corner VIEW_PERIOD=$(VIEW_PERIOD) VIEW_SDC=constraints/func.sdc VIEW_WORK=$(CHECK_DIR)"; \
+	  env $$common VIEW_SIDE=block VIEW_ODB=$(abspath $(VIEW_ODB)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEW_SPEF=$(VIEW_DIR)/spef/acq_engine_$$corner.spef VIEW_OUT=$(CHECK_DIR)/block_$$corner.tsv \
+	    $(OPENROAD) -log $(CHECK_DIR)/block_$$corner.log scripts/views_port_timing.tcl || status=1; \
+	  env $$common VIEW_SIDE=model VIEW_LIB=$(abspath $(CHECK_LIB_DIR))/acq_engine_$$corner.lib \
+	    VIEW_NETLIST=$(VIEW_DIR)/acq_engine.v VIEW_OUT=$(CHECK_DIR)/model_$$corner.tsv \
+	    sta -no_init -no_splash -exit scripts/views_port_timing.tcl > $(CHECK_DIR)/model_$$corner.log 2>&1 || status=1; \
+	  $(PYTHON) scripts/views_check_model.py $(CHECK_DIR)/block_$$corner.tsv $(CHECK_DIR)/model_$$corner.tsv \
+	    --directions $(VIEW_DIR)/acq_engine.v --corner $$corner > $(CHECK_DIR)/model_$$corner.txt || status=1; \
+	  tail -n 2 $(CHECK_DIR)/model_$$corner.txt; \
+	done; exit $$status

@@ -1,0 +1,131 @@
+# ============================================================================
+# views_port_timing.tcl
+# Port slacks of the block or of its timing model
+# ============================================================================
+
+# The two clocks are asynchronous, and their crossings are bounded by
+# set_max_delay, so the warning of no common period is expected.
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1010
+} else {
+  suppress_msg 1010
+}
+
+set corner $::env(VIEW_CORNER)
+set side   $::env(VIEW_SIDE)
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ---------------------------------------------------------------- design
+if {$side eq "block"} {
+  set cell_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+  set sram_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+  read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach master {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_liberty $sram_dir/lib/${master}_$sram_corner.lib
+  }
+  read_db $::env(VIEW_ODB)
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_liberty $::env(VIEW_LIB)
+  set cell [sta::find_liberty_cell acq_engine]
+  if {$cell eq "NULL" || $cell eq ""} {
+    puts "FAIL $::env(VIEW_LIB) has no cell acq_engine"
+    exit 1
+  }
+
+  # One instance of the model under a top with the netlist's ports.
+  set declarations {}
+  set names {}
+  set netlist [open $::env(VIEW_NETLIST)]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s*)?(\S+);} $line -> direction range name]} {
+      lappend declarations "  $direction $range$name;"
+      lappend names $name
+    } elseif {[llength $names] && ![regexp {^\s*$} $line]} {
+      break
+    }
+  }
+  close $netlist
+  set wrapper $::env(VIEW_WORK)/model_top_$corner.v
+  set file [open $wrapper w]
+  puts $file "module model_top ([join $names {, }]);"
+  puts $file [join $declarations \n]
+  puts $file "  acq_engine block ([join [lmap name $names {format {.%s(%s)} $name $name}] {, }]);"
+  puts $file "endmodule"
+  close $file
+  read_verilog $wrapper
+  link_design model_top
+}
+
+# ---------------------------------------------------------------- constraints
+# The mode's SDC as the model was written, without driving cells. Its port
+# delays are replaced by zero delays from the ideal clock edge, because a
+# -reference_pin inside the block means nothing to the model.
+set ::env(CLK_ACQ_PERIOD) $::env(VIEW_PERIOD)
+set ::clock_tree_built 1
+set port_clock {}
+set bounded {}
+
+# write_timing_model sets the derates aside, so both sides are timed
+# without them. The global names are imports of the ::sta commands. They are
+# replaced for the SDC, and imported again after it.
+set replaced {set_driving_cell set_input_delay set_output_delay set_timing_derate}
+foreach command $replaced {
+  rename ::$command {}
+  proc ::$command {args} {}
+}
+
+proc record_port_clock {arguments} {
+  set clock [lindex $arguments [expr {[lsearch -exact $arguments -clock] + 1}]]
+  foreach port [lindex $arguments end] {
+    dict set ::port_clock [get_full_name $port] $clock
+  }
+}
+proc set_input_delay {args}  { record_port_clock $args }
+proc set_output_delay {args} { record_port_clock $args }
+proc record_bounded {call operation} {
+  set from [lsearch -exact $call -from]
+  if {$from >= 0} {
+    foreach object [lindex $call [expr {$from + 1}]] { lappend ::bounded [get_full_name $object] }
+  }
+}
+trace add execution ::sta::set_max_delay enter record_bounded
+
+source $::env(VIEW_SDC)
+
+foreach command $replaced {
+  rename ::$command {}
+  namespace eval :: [list namespace import ::sta::$command]
+}
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------- port delays
+# Ports held by case analysis or bounded by set_max_delay are left out.
+set compared {}
+dict for {name clock} $port_clock {
+  set port [get_ports $name]
+  if {$name in $bounded} continue
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} continue
+  if {[get_property $port direction] eq "input"} {
+    set_input_delay 0.0 -clock [get_clocks $clock] $port
+    lappend compared $name $clock -from
+  } else {
+    set_output_delay 0.0 -clock [get_clocks $clock] $port
+    lappend compared $name $clock -to
+  }
+}
+
+# ---------------------------------------------------------------- port slacks
+set out [open $::env(VIEW_OUT) w]
+puts $out "port\tcheck\tclock\tslack_ns"
+foreach {name clock direction} $compared {
+  foreach {check delay} {setup max hold min} {
+    set ends [find_timing_paths $direction [get_ports $name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    set slack none
+    if {[llength $ends]} {
+      set slack [format %.4f [get_property [lindex $ends 0] slack]]
+    }
+    puts $out "$name\t$check\t$clock\t$slack"
+  }
+}
+close $out
