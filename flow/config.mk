@@ -34,6 +34,11 @@ export VERILOG_FILES     ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE           = $(PROJECT_ROOT)/constraints/func.sdc
 
+# Register arrays are mapped to flops at elaboration and state machines keep
+# their RTL encoding, so that every flop of the netlist has its RTL name.
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
+export SYNTH_ARGS             = -nofsm
+
 # The SDC's periods are variables, which the platform's period search cannot read.
 export ABC_CLOCK_PERIOD_IN_PS = 7405
 export ABC_AREA               = 1
