@@ -10,3 +10,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   set clock_pin [$inst findITerm A_CLK]
   if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
 }
+
+# ---------------------------------------------------------------- taps
+source $::env(CTS_TAPS_TCL)
