@@ -39,10 +39,10 @@ OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SETTINGS   = flow/config.mk flow/floorplan.mk
 SDC        = constraints/func.sdc constraints/shift.sdc
 FLOORPLAN  = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl flow/tracks.tcl flow/fastroute.tcl
-PLACEMENT  = flow/scan_stitch.tcl flow/port_buffers.tcl flow/supply_connect.tcl
+PLACEMENT  = flow/scan_stitch.tcl flow/port_buffers.tcl flow/supply_connect.tcl flow/macro_pins.tcl
 CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
-CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
-             flow/cts_post.tcl flow/shift_hold.tcl
+CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_taps.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
+             flow/cts_post.tcl flow/shift_hold.tcl flow/scan_restitch.tcl
 ROUTING    = flow/route.mk flow/global_route.tcl
 FINAL      = flow/route.mk
 
@@ -62,7 +62,7 @@ $(STAMPS)/$(1).hash: FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call stage_hash,synth,$(RTL_FILES) flow/config.mk constraints/func.sdc))
+$(eval $(call stage_hash,synth,$(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl constraints/func.sdc))
 $(eval $(call stage_hash,floorplan,$(STAMPS)/synth.hash $(SETTINGS) $(SDC) $(FLOORPLAN)))
 $(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SETTINGS) $(SDC) $(PLACEMENT) $(CHECKS)))
 $(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(SETTINGS) $(CLOCK_TREE)))
@@ -161,11 +161,6 @@ routed-picture: final
 	$(PYTHON_EXE) flow/routed_picture.py --gds $(RESULTS)/6_final.gds \
 	  --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(BUILD)/routed.png
 
-views: final
-	mkdir -p $(BUILD)/views
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(BUILD)/views/
-	cp $(RESULTS)/1_2_yosys.v $(BUILD)/views/acq_engine_synth.v
-
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -210,3 +205,5 @@ ci:
 clean:
 	rm -rf $(WORK) $(STAMPS) $(BUILD)/*.log $(BUILD)/*.png $(BUILD)/views
 include flow/checks.mk
+include flow/eco.mk
+include flow/views.mk

@@ -1,8 +1,12 @@
 # ============================================================================
 # supply_connect.tcl
-# Supply connections of the cells added in placement
+# SRAM pin cells and supply connections after placement
 # ============================================================================
 
-# Port, repair and tie buffers come without supply nets until the stored
+# ---------------------------------------------------------------- SRAM pins
+source [file join [file dirname [info script]] macro_pins.tcl]
+
+# ---------------------------------------------------------------- supplies
+# Port, repair, tie and pin buffers come without supply nets until the stored
 # global connections are applied again.
 global_connect
