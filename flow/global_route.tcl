@@ -8,12 +8,14 @@
 # that the placer's routability estimate does not inflate the cells.
 set_global_routing_layer_adjustment Metal2 0.65
 # With the repair to a 0.75 ns slew, 700 more buffers left one-track
-# horizontal overflows along the SRAM column edges at 0.5.
-set_global_routing_layer_adjustment Metal3 0.4
+# horizontal overflows along the SRAM column edges at 0.5. The tapped clock
+# tree, the restitched scan chains and the repair's setup margin raised the
+# demand by 4%, and the corners of the u_wb1 and u_wb2 channel then overflowed
+# by one track on the horizontal layers at 0.4 and 0.10 (run record "closure
+# of the first stepping", section 4).
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
-# Metal5 carries the east-west signals over the SRAM columns: at 0.15 one
-# gcell at the corner of u_fft.u_wb1 (914, 648) overflowed.
-set_global_routing_layer_adjustment Metal5 0.10
+set_global_routing_layer_adjustment Metal5 0.05
 
 # ---------------------------------------------------------------- rebuffer chains
 # The repair after the tree can string single-fanout rebuffer cells along a

@@ -1,0 +1,237 @@
+# ============================================================================
+# eco_round.tcl
+# One timing ECO round on a routed database
+# ============================================================================
+
+# ECO_STEP=edit reads ECO_START, applies ECO_SCRIPT, routes the changed nets
+# and writes 6_1_fill.odb and .sdc of the round's variant. ECO_STEP=report
+# times the round's 6_final.odb at one corner (ECO_CORNER) in one mode
+# (ECO_MODE), on its own extraction.
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set step $::env(ECO_STEP)
+
+proc extract {name corners} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $corners { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
+}
+
+proc corner_figures {label corner} {
+  foreach kind {max min} name {setup hold} {
+    set paths [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack]
+    set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+    set total 0.0
+    foreach path $paths { set total [expr {$total + [get_property $path slack]}] }
+    utl::info FLW 9201 [format "%-7s %-6s %-5s %-5s WNS %7.3f ns, TNS %9.3f ns, %5d failing endpoints" \
+      $label $::mode $corner $name $worst $total [llength $paths]]
+  }
+}
+
+# ---------------------------------------------------------------- report
+# One corner a session, as sign-off times it
+if {$step eq "report"} {
+  set mode $::env(ECO_MODE)
+  set corner $::env(ECO_CORNER)
+  read_db $results/6_final.odb
+  define_corners $corner
+  set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
+  foreach lib $libs { read_liberty -corner $corner $lib }
+  set ::clock_tree_built 1
+  read_sdc [dict get [list func $::env(ACQ_FUNC_SDC) shift $::env(ACQ_SHIFT_SDC)] $mode]
+  set_propagated_clock [all_clocks]
+  extract 6_final_${mode}_$corner $corner
+  corner_figures after $corner
+  report_checks -path_delay max -group_path_count 5 -format end
+  report_checks -path_delay min -group_path_count 5 -format end
+  utl::info FLW 9209 "ECO report done"
+  exit
+}
+
+# ---------------------------------------------------------------- design
+set mode func
+read_db $::env(ECO_START)
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc $::env(ACQ_FUNC_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+extract 6_0_eco_before {slow fast}
+utl::info FLW 9202 "clk_acq period [get_property [get_clocks clk_acq] period] ns"
+foreach corner {slow fast} { corner_figures before $corner }
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ---------------------------------------------------------------- protected cells
+# Flops, macros and every cell that drives a clock net stay as they are. The
+# round's script sees them as dont_touch, and any change is an error below.
+set protected [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set reason ""
+  if {[$master isBlock]} {
+    set reason macro
+  } elseif {[$master isSequential]} {
+    set reason flop
+  } else {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+        set reason clock_tree
+      }
+    }
+  }
+  if {$reason ne ""} {
+    dict set protected [$inst getName] $reason
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+utl::info FLW 9203 "[dict size $protected] flops, macros and clock-tree cells protected"
+
+# ---------------------------------------------------------------- edits
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+set before [dict create]
+set nets_of [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] \
+                                     [$inst getLocation] [$inst getOrient]]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} { lappend nets [[$iterm getNet] getName] }
+  }
+  dict set nets_of [$inst getName] $nets
+}
+
+set start [clock seconds]
+source $::env(ECO_SCRIPT)
+
+# ---------------------------------------------------------------- changes
+set added {}
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+    continue
+  }
+  lassign [dict get $before $name] status master location orient
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]
+      || $orient ne [$inst getOrient]} {
+    lappend changed_cells $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set removed {}
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} { lappend removed $name }
+}
+foreach inst $changed_cells {
+  if {[dict exists $protected [$inst getName]]} {
+    utl::error FLW 9204 "[dict get $protected [$inst getName]] cell [$inst getName] changed"
+  }
+}
+foreach name $removed {
+  if {[dict exists $protected $name]} {
+    utl::error FLW 9204 "[dict get $protected $name] cell $name removed"
+  }
+}
+utl::info FLW 9205 "[llength $added] added, [llength $removed] removed,\
+  [llength $changed_cells] resized or moved"
+
+# Only the round's own cells may move in legalisation
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+dict for {name record} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $record 0] }
+}
+check_placement -verbose
+
+# Wires of every net on a changed, new or removed cell are dropped and
+# routed again from new guides.
+set changed_nets [dict create]
+foreach inst [concat $added $changed_cells] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} {
+      dict set changed_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+foreach name $removed {
+  foreach net [dict get $nets_of $name] { dict set changed_nets $net 1 }
+}
+
+proc drop_wires {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+utl::info FLW 9206 "[drop_wires [dict keys $changed_nets]] of [dict size $changed_nets] changed nets unrouted"
+global_route -end_incremental -congestion_report_file $reports/6_0_eco_congestion.rpt
+
+# The router cannot read back its own wires to off-grid pins (DRT-1010 on
+# SRAM pins and ports), so every net on a macro pin or a port is routed again.
+set off_grid {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  set found [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} { set found 1 }
+  }
+  if {$found} { lappend off_grid [$net getName] }
+}
+utl::info FLW 9210 "[drop_wires $off_grid] nets on macro pins and ports unrouted"
+
+# ---------------------------------------------------------------- detailed route
+# An ECO route can stop with DRT-1231 (a pin without an access point) on
+# nets that were not touched. The nets on the cells that the message names
+# then lose their wires too, and the route runs once more.
+set drt_args [list -output_drc $reports/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+if {[catch {detailed_route {*}$drt_args} message]} {
+  if {![string match *DRT-1231* $message]} { error $message }
+  set names {}
+  foreach word [regexp -all -inline {[^\s/]+} $message] {
+    set inst [$block findInst $word]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} { lappend names [[$iterm getNet] getName] }
+    }
+  }
+  utl::warn FLW 9207 "DRT-1231: [drop_wires $names] more nets unrouted, routing again"
+  detailed_route {*}$drt_args
+}
+
+# Rerouted long nets can break antenna rules again
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$drt_args
+  incr rounds
+}
+check_antennas -report_file $reports/6_0_eco_antennas.log
+utl::info FLW 9208 "round routed with $rounds antenna rounds in [expr {[clock seconds] - $start}] s"
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $results/6_1_fill.odb
+write_sdc $results/6_1_fill.sdc
+utl::info FLW 9209 "ECO round done"

@@ -1,0 +1,208 @@
+# ============================================================================
+# post_route_hold.tcl
+# Hold repair on extracted parasitics after routing
+# ============================================================================
+
+# The flow repairs hold on estimated wires before routing, and sign-off of
+# the fifth database still missed hold on scan inputs in both modes. Each
+# mode runs in a session of its own (HOLD_STEP=repair, HOLD_MODE=func or
+# shift), since OpenSTA cannot drop a mode's constraints. HOLD_STEP=route
+# then routes the new cells and writes 5_route.odb; HOLD_STEP=report times
+# one mode on the result.
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set step $::env(HOLD_STEP)
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
+set sdc [dict get [list func $::env(ACQ_FUNC_SDC) shift $::env(ACQ_SHIFT_SDC)] $mode]
+set input [dict get {
+  repair,func  5_3_fillcell.odb
+  repair,shift 5_4_hold_func.odb
+  route        5_4_hold_shift.odb
+  report       5_route.odb
+} [expr {$step eq "repair" ? "$step,$mode" : $step}]]
+
+# Setup slack that a hold buffer may leave on its path. On the fifth
+# database this extraction read setup 0.22 ns better than sign-off's
+# parasitics (0.181 against -0.037 ns at the slow corner), so the margin
+# covers that gap and sign-off's worst path keeps its slack.
+set setup_margin 0.25
+
+# ---------------------------------------------------------------- procedures
+proc corner_slack {corner kind} {
+  set path [lindex [find_timing_paths -path_delay $kind -corner $corner \
+                      -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} { return "none" }
+  return [format "%.3f" [get_property $path slack]]
+}
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    utl::info FLW 9101 [format "%-8s %-6s %-5s hold WNS %7s ns, setup WNS %7s ns" \
+      $label $::mode $corner [corner_slack $corner min] [corner_slack $corner max]]
+  }
+}
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
+}
+
+# ---------------------------------------------------------------- design
+read_db $results/$input
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner fast $lib }
+set ::clock_tree_built 1
+read_sdc $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------- report
+if {$step eq "report"} {
+  extract 5_route_$mode
+  report_slack after
+  report_checks -path_delay min -group_path_count 10 -format end
+  report_tns -min
+  report_tns -max
+  utl::info FLW 9109 "post-route hold report done"
+  exit
+}
+
+# ---------------------------------------------------------------- route
+if {$step eq "route"} {
+  # The router cannot read back its own wires to off-grid pins (SRAM pins
+  # and ports): on the fifth database it stopped with DRT-1010 (non-orthogonal
+  # wire) on 88 such nets. Every net on a macro pin or a port is routed again.
+  set dropped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set off_grid [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { set off_grid 1 }
+    }
+    if {$off_grid} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  utl::info FLW 9104 "$dropped nets on macro pins and ports unrouted"
+
+  set drt_args [list -output_drc $reports/5_4_hold_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  set start [clock seconds]
+  detailed_route {*}$drt_args
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$drt_args
+    incr rounds
+  }
+  utl::info FLW 9105 "detailed route with $rounds antenna rounds: [expr {[clock seconds] - $start}] s"
+  check_antennas -report_file $reports/5_4_hold_antennas.log
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $results/5_route.odb
+  utl::info FLW 9109 "post-route hold route done"
+  exit
+}
+
+# ---------------------------------------------------------------- repair
+extract 5_4_before_$mode
+report_slack before
+
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Placement status and master of every cell before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
+
+# Only new and resized cells may move: every other cell is locked for the
+# legaliser and gets its own status back afterwards.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 0]
+  }
+}
+check_placement -verbose
+
+# Wires of every net on a new or resized cell are dropped, so that the
+# detailed router connects them afresh from the new guides.
+set changed [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -congestion_report_file $reports/5_4_hold_${mode}_congestion.rpt
+
+# ---------------------------------------------------------------- buffer log
+# Each new cell with its place and the pins that it delays, followed through
+# chains of new cells
+set new_names [dict create]
+foreach inst $added { dict set new_names [$inst getName] 1 }
+
+proc delayed_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set load_inst [$load getInst]
+      if {[dict exists $::new_names [$load_inst getName]]} {
+        lappend pins {*}[delayed_pins $load_inst]
+      } else {
+        lappend pins "[$load_inst getName]/[[$load getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+set log [open $reports/5_4_hold_$mode.rpt w]
+puts $log [format "%-36s %-22s %9s %9s  %s" cell master x_um y_um endpoints]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $added {
+  set location [$inst getLocation]
+  puts $log [format "%-36s %-22s %9.2f %9.2f  %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}] \
+    [join [lsort -unique [delayed_pins $inst]] " "]]
+}
+close $log
+utl::info FLW 9102 "$mode: [llength $added] hold buffers, [llength $resized] cells resized, [dict size $changed] nets to route"
+
+write_db $results/5_4_hold_$mode.odb
+utl::info FLW 9109 "post-route hold $mode done"
