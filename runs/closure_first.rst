@@ -64,3 +64,41 @@ top. The last stage is a ``buf_2`` that drives 221 fF of wire to the
 register, and three ``buf_1`` of the placement repair stand in series on the
 same path. The fix is the tree's (section 6) and the repair's setup margin
 (section 2), which makes the repair size those buffers.
+
+4 Global route of the new tree and netlist
+==========================================
+
+The tapped clock tree (run record "clk_acq tree built on compact taps"), the
+restitched scan chains (run record "scan chains restitched after the
+tree"), the synthesis that keeps flop names (run record "register pairing of
+the RTL check") and the repair's setup margin were taken together from
+synthesis to global route twice, with and without the SRAM pin script (run
+record "SRAM pin ties and pin buffers"), in clean clones of commit 32c63e9 at 6
+threads. Both stopped in global route::
+
+   with SRAM pin script     [ERROR GRT-0232] Routing congestion too high.
+                            (incremental route after the repair of slew and capacitance)
+   without it               [ERROR GRT-0116] Global routing finished with congestion.
+                            Metal3 25, Metal4 9, Metal5 20, Metal2 2 overflowing gcells
+
+.. table:: Global route of commit 32c63e9
+
+   ====================== ============ ============ =========== ============
+   figure                 fifth run    with pins    without     unit
+   ====================== ============ ============ =========== ============
+   setup WNS after tree   0.00         -0.01        +0.08       ns
+   first route demand     434,644      453,524      457,183     tracks
+   first route time       75           211          failed      s
+   congested gcells       0            5            56
+   ====================== ============ ============ =========== ============
+
+Every congested gcell lies at the corners of the channel between ``u_wb1``
+and ``u_wb2`` (x 324 to 367 um and 885 to 921 um, y 547 to 691 um), whose
+pins face each other, and the overflow is one track on the horizontal
+layers. The demand rose by 4% over the fifth run, mostly on Metal4 and
+Metal5 (clock taps at a 300 um buffer distance and longer scan hops). The
+SRAM pin script lowered the count of congested gcells, because its ties
+replace the long tie wires that crossed the channels, so it stays. The
+horizontal adjustments were lowered from 0.4 to 0.30 on Metal3 and from
+0.10 to 0.05 on Metal5, which gives each gcell about three more horizontal
+tracks.

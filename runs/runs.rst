@@ -26,4 +26,6 @@ with extracted parasitics.
    5751540  routed    7.405        -3.04    -23.2    -0.16    0         0     943,169 um2  route_first.rst
    7c58a69  global rt 7.405        0.00     --       +0.03    failed    --    --           route_first.rst
    f3a68d4  routed    7.405        -0.037   -0.037   -0.14    0         0     956,314 um2  route_first.rst
+   32c63e9  global rt 7.405        -0.01    --       +0.04    failed    --    --           closure_first.rst
+   32c63e9  global rt 7.405        +0.08    --       +0.05    56 gcells --    --           closure_first.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
