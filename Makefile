@@ -44,9 +44,10 @@ CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
 CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_taps.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
              flow/cts_post.tcl flow/shift_hold.tcl flow/scan_restitch.tcl
 ROUTING    = flow/route.mk flow/global_route.tcl
+HOLD       = flow/post_route_hold.tcl flow/route_layers.tcl
 FINAL      = flow/route.mk
 
-.PHONY: all synth size floorplan place cts route final views routed-picture ci clean FORCE
+.PHONY: all synth size floorplan place cts route hold final views routed-picture ci clean FORCE
 all: place
 
 # ============================================================================
@@ -67,13 +68,15 @@ $(eval $(call stage_hash,floorplan,$(STAMPS)/synth.hash $(SETTINGS) $(SDC) $(FLO
 $(eval $(call stage_hash,place,$(STAMPS)/floorplan.hash $(SETTINGS) $(SDC) $(PLACEMENT) $(CHECKS)))
 $(eval $(call stage_hash,cts,$(STAMPS)/place.hash $(SETTINGS) $(CLOCK_TREE)))
 $(eval $(call stage_hash,route,$(STAMPS)/cts.hash $(SETTINGS) $(ROUTING)))
-$(eval $(call stage_hash,final,$(STAMPS)/route.hash $(SETTINGS) $(FINAL)))
+$(eval $(call stage_hash,hold,$(STAMPS)/route.hash $(SETTINGS) $(HOLD) $(SDC)))
+$(eval $(call stage_hash,final,$(STAMPS)/hold.hash $(SETTINGS) $(FINAL)))
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash
 $(STAMPS)/place.hash:     $(STAMPS)/floorplan.hash
 $(STAMPS)/cts.hash:       $(STAMPS)/place.hash
 $(STAMPS)/route.hash:     $(STAMPS)/cts.hash
-$(STAMPS)/final.hash:     $(STAMPS)/route.hash
+$(STAMPS)/hold.hash:      $(STAMPS)/route.hash
+$(STAMPS)/final.hash:     $(STAMPS)/hold.hash
 
 # ============================================================================
 # Synthesis
@@ -151,7 +154,15 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
 	$(ORFS) do-route
 	cp $< $@
 
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+# Hold repair on the extracted routed database in both modes, then an
+# incremental route (flow/eco.mk). It rewrites 5_route.odb from 5_3_fillcell.odb.
+hold: $(STAMPS)/hold.done
+
+$(STAMPS)/hold.done: $(STAMPS)/hold.hash $(STAMPS)/route.done
+	$(MAKE) --no-print-directory post-route-hold
+	cp $< $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/hold.done
 	$(ORFS) do-final
 	$(ORFS) do-gds
 	cp $< $@
@@ -172,11 +183,34 @@ SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_ARGS ?=
 FINAL_ODB     = $(RESULTS)/6_final.odb
 
-.PHONY: signoff own-checks
-signoff: final
+.PHONY: signoff signoff-first signoff-second own-checks own-checks-second
+signoff:
 	status=0; \
-	signoff run signoff/acq_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-first || status=1; \
+	$(MAKE) --no-print-directory signoff-second || status=1; \
+	exit $$status
+
+# First stepping at 7.405 ns
+signoff-first: final
+	status=0; \
+	signoff run signoff/acq_engine.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Second stepping at 7.187 ns: the ECO rounds edit on the first stepping's
+# sign-off parasitics, which the flow's own extraction reads about 0.2 ns
+# optimistic at the slow corner.
+FIRST_SPEF = $(BUILD)/signoff/acq_engine/parasitics
+
+signoff-second:
+	@test -f $(FIRST_SPEF)/slow_1p08V_125C.spef || { echo "signoff-second: run signoff-first first"; exit 1; }
+	$(MAKE) --no-print-directory eco ECO_SPEF_SLOW=$(FIRST_SPEF)/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(FIRST_SPEF)/fast_1p32V_m40C.spef
+	status=0; \
+	signoff run signoff/acq_engine_s2.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine_s2 \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-second || status=1; \
 	exit $$status
 
 # Scan shift through every chain, four-state reset simulation, register skew,
@@ -189,6 +223,17 @@ own-checks: final
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(CHECK_FLOORPLAN) || status=1; \
+	exit $$status
+
+# The ECO keeps the tree and the chains: scan shift and the four-state reset
+# simulation again on the second stepping's netlist.
+ECO_ODB ?= $(WORK)/results/ihp-sg13g2/acq_engine/eco/6_final.odb
+
+own-checks-second:
+	status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
+	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second && \
+	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(BUILD)/checks_second/stitched.v CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	exit $$status
 
 # ============================================================================

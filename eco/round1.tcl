@@ -4,20 +4,20 @@
 # ============================================================================
 
 # Sourced by flow/eco_round.tcl with the function SDC at 7.187 ns and
-# extracted parasitics at both corners. Flops, macros and clock-tree cells
-# are dont_touch here, so the repair commands leave them alone.
+# sign-off's parasitics at both corners. Flops, macros and clock-tree cells
+# are dont_touch here, so the repair leaves them alone.
 
 # ---------------------------------------------------------------- sizing
-# Most gates of the kit have one drive, so sizing reaches only the buffers,
-# inverters and the few two-drive gates on the failing cones. It changes no
-# connection and keeps every wire, which makes it the cheapest move.
+# The failing paths end in lane 0 of the FFT (a2_im, a2_re and the twiddle
+# multiplier's partial products) behind buf_1 and buf_2 stages that drive
+# long wires. Sizing those stages up and swapping the late input onto the
+# fast pin changes no connection, so every other wire stays. The margin of
+# 0.02 ns covers the gap between the repair's view and sign-off's.
 repair_timing -setup -setup_margin 0.02 -sequence "sizeup,swap" -skip_buffer_removal \
   -skip_last_gasp -max_passes 50 -verbose
 
-# ---------------------------------------------------------------- buffering and cloning
-# Long nets on one-drive cells and drivers of high fanout remain. A buffer
-# splits the load of a long net, and a clone halves a driver's fanout
-# without a deeper path. Both add cells, so the repair is capped at 2% of
-# the instances, half of the stepping's budget.
-repair_timing -setup -setup_margin 0.02 -sequence "buffer,clone" -max_buffer_percent 2 \
-  -max_passes 20 -verbose
+# Buffering long nets and cloning drivers of high fanout are left out. Both
+# build Steiner trees from global routes, which a session that starts from a
+# routed database does not hold (RSZ-0074 on the first buffered net).
+# Moving cells towards their loads is left to the legaliser, which places
+# only the cells of the round.

@@ -7,19 +7,21 @@
 # Post-route hold repair
 # ============================================================================
 # Runs after do-route on 5_3_fillcell.odb and writes 5_route.odb, so that it
-# can run again on the same input. One session per mode, then the router,
-# then one timing session per mode on the result.
+# can run again on the same input. Extraction in a session of its own, one
+# repair session per mode, then the router, then one timing session per mode
+# on the result.
 
 HOLD_STAGE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/post_route_hold.tcl
 
 .PHONY: post-route-hold
 post-route-hold:
+	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_extract HOLD_STEP=extract
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_func   HOLD_STEP=repair HOLD_MODE=func
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_shift  HOLD_STEP=repair HOLD_MODE=shift
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_route  HOLD_STEP=route
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_report_func  HOLD_STEP=report HOLD_MODE=func
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_report_shift HOLD_STEP=report HOLD_MODE=shift
-	@grep -h "FLW-910[125]" $(LOGS)/5_4_hold_*.log
+	@grep -h "FLW-910[1245]" $(LOGS)/5_4_hold_*.log
 
 # ============================================================================
 # Timing ECO rounds
@@ -35,7 +37,11 @@ ECO_PERIOD  = 7.187
 ECO_ROUNDS := $(patsubst eco/%.tcl,%,$(sort $(wildcard eco/round[1-3].tcl)))
 ECO_ROOT    = $(WORK)/results/ihp-sg13g2/acq_engine
 ECO_LOGS    = $(WORK)/logs/ihp-sg13g2/acq_engine
-ECO_ENGINE  = flow/eco_round.tcl flow/eco.mk constraints/func.sdc constraints/shift.sdc
+ECO_ENGINE  = flow/eco_round.tcl flow/route_layers.tcl flow/eco.mk constraints/func.sdc constraints/shift.sdc
+# Parasitics for the edits, such as sign-off's for the first round; empty
+# means an extraction of the round's start database.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
 
 eco_variant = eco$(subst round,,$(1))
 eco_orfs    = $(ORFS) FLOW_VARIANT=$(call eco_variant,$(1)) CLK_ACQ_PERIOD=$(ECO_PERIOD)
@@ -46,8 +52,11 @@ $$(eval $$(call stage_hash,eco_$(1),$(3) $(2) eco/$(1).tcl $(ECO_ENGINE)))
 
 $(STAMPS)/eco_$(1).done: $(STAMPS)/eco_$(1).hash
 	@test -f $(2) || { echo "eco: $(2) missing, run make final first"; exit 1; }
+	$(if $(ECO_SPEF_SLOW),,$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_extract ECO_STEP=extract ECO_START=$(2))
 	$(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_STEP=edit ECO_START=$(2) ECO_SCRIPT=$(CURDIR)/eco/$(1).tcl
+	  ECO_STEP=edit ECO_START=$(2) ECO_SCRIPT=$(CURDIR)/eco/$(1).tcl \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)
 	$(call eco_orfs,$(1)) do-6_report do-gds
 	for corner in slow fast; do for mode in func shift; do \
 	  $(call eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/eco_round.tcl \

@@ -3,19 +3,25 @@
 # One timing ECO round on a routed database
 # ============================================================================
 
-# ECO_STEP=edit reads ECO_START, applies ECO_SCRIPT, routes the changed nets
-# and writes 6_1_fill.odb and .sdc of the round's variant. ECO_STEP=report
-# times the round's 6_final.odb at one corner (ECO_CORNER) in one mode
-# (ECO_MODE), on its own extraction.
+# ECO_STEP=extract writes the parasitics of ECO_START. ECO_STEP=edit reads
+# ECO_START with those parasitics (or ECO_SPEF_SLOW and ECO_SPEF_FAST, such
+# as sign-off's), applies ECO_SCRIPT, routes the changed nets and writes
+# 6_1_fill.odb and .sdc of the round's variant. ECO_STEP=report times the
+# round's 6_final.odb at one corner (ECO_CORNER) in one mode (ECO_MODE), on
+# its own extraction.
+#
+# extract_parasitics rewrites every wire of the block in place, and the
+# detailed router cannot read those wires back (DRT-1010 on nets to SRAM
+# pins and ports, then hundreds of thousands of violations). Extraction
+# therefore runs only in sessions that write no database.
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set step $::env(ECO_STEP)
 
-proc extract {name corners} {
+proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $corners { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
 }
 
 proc corner_figures {label corner} {
@@ -42,11 +48,20 @@ if {$step eq "report"} {
   set ::clock_tree_built 1
   read_sdc [dict get [list func $::env(ACQ_FUNC_SDC) shift $::env(ACQ_SHIFT_SDC)] $mode]
   set_propagated_clock [all_clocks]
-  extract 6_final_${mode}_$corner $corner
+  extract 6_final_${mode}_$corner
+  read_spef -corner $corner $results/6_final_${mode}_$corner.spef
   corner_figures after $corner
   report_checks -path_delay max -group_path_count 5 -format end
   report_checks -path_delay min -group_path_count 5 -format end
   utl::info FLW 9209 "ECO report done"
+  exit
+}
+
+# ---------------------------------------------------------------- extract
+if {$step eq "extract"} {
+  read_db $::env(ECO_START)
+  extract 6_0_eco_before
+  utl::info FLW 9209 "ECO extraction done"
   exit
 }
 
@@ -63,7 +78,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-extract 6_0_eco_before {slow fast}
+foreach corner {slow fast} {
+  set variable ECO_SPEF_[string toupper $corner]
+  set spef [expr {[info exists ::env($variable)] && $::env($variable) ne "" ?
+                  $::env($variable) : "$results/6_0_eco_before.spef"}]
+  read_spef -corner $corner $spef
+}
 utl::info FLW 9202 "clk_acq period [get_property [get_clocks clk_acq] period] ns"
 foreach corner {slow fast} { corner_figures before $corner }
 set_dont_use $::env(DONT_USE_CELLS)
@@ -96,27 +116,36 @@ utl::info FLW 9203 "[dict size $protected] flops, macros and clock-tree cells pr
 
 # ---------------------------------------------------------------- edits
 remove_fillers
-source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/route_layers.tcl
 global_route -start_incremental
+
+proc signal_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  return $nets
+}
 
 set before [dict create]
 set nets_of [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName] \
                                      [$inst getLocation] [$inst getOrient]]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} { lappend nets [[$iterm getNet] getName] }
-  }
-  dict set nets_of [$inst getName] $nets
+  dict set nets_of [$inst getName] [signal_nets $inst]
 }
 
 set start [clock seconds]
 source $::env(ECO_SCRIPT)
 
 # ---------------------------------------------------------------- changes
+# Pin swaps keep master and place but move nets between pins: such cells
+# stay locked, and their nets are routed again.
 set added {}
 set changed_cells {}
+set rewired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -129,6 +158,7 @@ foreach inst [$block getInsts] {
     lappend changed_cells $inst
   } else {
     $inst setPlacementStatus LOCKED
+    if {[signal_nets $inst] ne [dict get $nets_of $name]} { lappend rewired $inst }
   }
 }
 set removed {}
@@ -146,7 +176,7 @@ foreach name $removed {
   }
 }
 utl::info FLW 9205 "[llength $added] added, [llength $removed] removed,\
-  [llength $changed_cells] resized or moved"
+  [llength $changed_cells] resized or moved, [llength $rewired] with pins swapped"
 
 # Only the round's own cells may move in legalisation
 set_placement_padding -global \
@@ -162,9 +192,9 @@ check_placement -verbose
 # Wires of every net on a changed, new or removed cell are dropped and
 # routed again from new guides.
 set changed_nets [dict create]
-foreach inst [concat $added $changed_cells] {
+foreach inst [concat $added $changed_cells $rewired] {
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
       dict set changed_nets [[$iterm getNet] getName] 1
     }
   }
@@ -187,24 +217,27 @@ proc drop_wires {names} {
 utl::info FLW 9206 "[drop_wires [dict keys $changed_nets]] of [dict size $changed_nets] changed nets unrouted"
 global_route -end_incremental -congestion_report_file $reports/6_0_eco_congestion.rpt
 
-# The router cannot read back its own wires to off-grid pins (DRT-1010 on
-# SRAM pins and ports), so every net on a macro pin or a port is routed again.
-set off_grid {}
+# The tree's double-spacing rule, read back from the database, fails at
+# pin shapes of clock nets that the router cannot mend (308 on the fifth
+# database with no change at all). The rule is dropped for the route; the
+# existing clock wires keep their wider spacing.
+set ndr_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-  set found [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} { set found 1 }
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
   }
-  if {$found} { lappend off_grid [$net getName] }
 }
-utl::info FLW 9210 "[drop_wires $off_grid] nets on macro pins and ports unrouted"
+utl::info FLW 9210 "non-default rule dropped on $ndr_nets nets"
 
 # ---------------------------------------------------------------- detailed route
 # An ECO route can stop with DRT-1231 (a pin without an access point) on
 # nets that were not touched. The nets on the cells that the message names
 # then lose their wires too, and the route runs once more.
-set drt_args [list -output_drc $reports/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ?
+                          $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
+set drt_args [list -output_drc $reports/6_0_eco_drc.rpt -or_seed $::env(OR_SEED) \
+                -droute_end_iter $end_iteration -verbose 1]
 if {[catch {detailed_route {*}$drt_args} message]} {
   if {![string match *DRT-1231* $message]} { error $message }
   set names {}
@@ -212,7 +245,7 @@ if {[catch {detailed_route {*}$drt_args} message]} {
     set inst [$block findInst $word]
     if {$inst eq "NULL"} continue
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm isSignal]} { lappend names [[$iterm getNet] getName] }
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} { lappend names [[$iterm getNet] getName] }
     }
   }
   utl::warn FLW 9207 "DRT-1231: [drop_wires $names] more nets unrouted, routing again"
@@ -221,8 +254,7 @@ if {[catch {detailed_route {*}$drt_args} message]} {
 
 # Rerouted long nets can break antenna rules again
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
   detailed_route {*}$drt_args
   incr rounds
 }

@@ -4,17 +4,25 @@
 # ============================================================================
 
 # The flow repairs hold on estimated wires before routing, and sign-off of
-# the fifth database still missed hold on scan inputs in both modes. Each
-# mode runs in a session of its own (HOLD_STEP=repair, HOLD_MODE=func or
+# the fifth database still missed hold on scan inputs in both modes.
+# HOLD_STEP=extract writes the parasitics of the routed database. Each mode
+# is repaired in a session of its own (HOLD_STEP=repair, HOLD_MODE=func or
 # shift), since OpenSTA cannot drop a mode's constraints. HOLD_STEP=route
 # then routes the new cells and writes 5_route.odb; HOLD_STEP=report times
 # one mode on the result.
+#
+# extract_parasitics rewrites every wire of the block in place (it orders
+# them from the driver), and the detailed router cannot read those wires
+# back: 89 nets to SRAM pins and ports stopped it with DRT-1010, and the
+# rest gave 365,000 violations. Extraction therefore runs only in sessions
+# that write no database.
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set step $::env(HOLD_STEP)
 set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "func"}]
 set sdc [dict get [list func $::env(ACQ_FUNC_SDC) shift $::env(ACQ_SHIFT_SDC)] $mode]
 set input [dict get {
+  extract      5_3_fillcell.odb
   repair,func  5_3_fillcell.odb
   repair,shift 5_4_hold_func.odb
   route        5_4_hold_shift.odb
@@ -46,6 +54,9 @@ proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc annotate {name} {
   read_spef -corner slow $::env(RESULTS_DIR)/$name.spef
   read_spef -corner fast $::env(RESULTS_DIR)/$name.spef
 }
@@ -61,9 +72,17 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# ---------------------------------------------------------------- extract
+if {$step eq "extract"} {
+  extract 5_4_hold_before
+  utl::info FLW 9109 "post-route hold extraction done"
+  exit
+}
+
 # ---------------------------------------------------------------- report
 if {$step eq "report"} {
   extract 5_route_$mode
+  annotate 5_route_$mode
   report_slack after
   report_checks -path_delay min -group_path_count 10 -format end
   report_tns -min
@@ -74,29 +93,26 @@ if {$step eq "report"} {
 
 # ---------------------------------------------------------------- route
 if {$step eq "route"} {
-  # The router cannot read back its own wires to off-grid pins (SRAM pins
-  # and ports): on the fifth database it stopped with DRT-1010 (non-orthogonal
-  # wire) on 88 such nets. Every net on a macro pin or a port is routed again.
-  set dropped 0
+  # The clock nets keep their double-spacing rule from the tree. Read back
+  # from the database, 308 via and pin shapes of those nets at SRAM and cell
+  # pins broke it against their neighbours and the supply rails, and the
+  # router could mend none of them. The rule is dropped ahead of the route;
+  # every existing clock wire already keeps the wider spacing.
+  set ndr_nets 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set off_grid [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} { set off_grid 1 }
-    }
-    if {$off_grid} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
     }
   }
-  utl::info FLW 9104 "$dropped nets on macro pins and ports unrouted"
+  utl::info FLW 9104 "non-default rule dropped on $ndr_nets nets"
 
-  set drt_args [list -output_drc $reports/5_4_hold_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
+  set drt_args [list -output_drc $reports/5_4_hold_drc.rpt -or_seed $::env(OR_SEED) \
+                  -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}] -verbose 1]
   set start [clock seconds]
   detailed_route {*}$drt_args
   set rounds 0
-  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+  while {$rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
     detailed_route {*}$drt_args
     incr rounds
   }
@@ -112,12 +128,14 @@ if {$step eq "route"} {
 }
 
 # ---------------------------------------------------------------- repair
-extract 5_4_before_$mode
+# The shift session reads the same parasitics, on which the nets split by
+# the function-mode buffers keep their old values.
+annotate 5_4_hold_before
 report_slack before
 
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
-source $::env(FASTROUTE_TCL)
+source $::env(PROJECT_ROOT)/flow/route_layers.tcl
 global_route -start_incremental
 
 # Placement status and master of every cell before the repair

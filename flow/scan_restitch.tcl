@@ -50,20 +50,10 @@ proc scan_loads {net} {
   return $found
 }
 
-# The first pin on the flop output net that leads to the scan_out port
-proc tail_sink {net} {
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { return $bterm }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![is_buffer $inst] || [[$iterm getMTerm] getName] ne "A"} continue
-    set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL"} continue
-    foreach load [scan_loads [$output getNet]] {
-      if {[string match *dbBTerm $load]} { return $iterm }
-    }
+# The scan_out port that a flop output reaches through buffers
+proc chain_port {net} {
+  foreach load [scan_loads $net] {
+    if {[string match *dbBTerm $load]} { return $load }
   }
   return NULL
 }
@@ -290,6 +280,7 @@ proc prune {net} {
 # the slow corner.
 set isolate_length [expr {100 * $dbu}]
 set isolate_master [[ord::get_db] findMaster sg13g2_buf_1]
+set port_master    [[ord::get_db] findMaster sg13g2_buf_2]
 set isolated       0
 
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -299,8 +290,8 @@ set removed       0
 for {set chain 0} {$chain < $chains} {incr chain} {
   lassign [lindex $traced $chain] head flops
   set old_last [lindex $flops end]
-  set sink [tail_sink [[$old_last findITerm Q] getNet]]
-  if {$sink eq "NULL"} {
+  set port_out [chain_port [[$old_last findITerm Q] getNet]]
+  if {$port_out eq "NULL"} {
     utl::error FLW 9034 "scan chain $chain: no path from [$old_last getName] to scan_out"
   }
 
@@ -339,9 +330,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set net [[$inst findITerm Q] getNet]
     set from $inst
   }
+  # The port moves to the new last flop through a buffer of its own. The old
+  # port path can share a buffer with functional loads of the old last flop,
+  # so only the port is rewired, and the old path is pruned where it is left
+  # without loads.
   if {[lindex $order end] ne $old_last} {
-    $sink disconnect
-    $sink connect $net
+    set last [lindex $order end]
+    set port_net [$port_out getNet]
+    $port_out disconnect
+    set buffer [odb::dbInst_create $block $port_master "scan_out_buffer_$chain"]
+    $buffer setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm X] connect $out_net
+    $port_out connect $out_net
+    lappend dropped $port_net
   }
   foreach old $dropped {
     if {$old ne $head} { prune $old }
