@@ -102,3 +102,57 @@ replace the long tie wires that crossed the channels, so it stays. The
 horizontal adjustments were lowered from 0.4 to 0.30 on Metal3 and from
 0.10 to 0.05 on Metal5, which gives each gcell about three more horizontal
 tracks.
+
+5 Sixth routed database
+=======================
+
+A clean clone of commit a8eda1e was taken from synthesis to a filled GDS by
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` in one
+command. Synthesis to global route took 27 minutes, the first global route
+46 seconds with no overflow, and detailed route with its antenna repair
+38 minutes. The post-route hold stage was not yet part of that
+commit. ``signoff run`` ended::
+
+   SIGNOFF FAIL acq_engine (not signed off): 20 passed; failed: gatesim, equiv,
+   power, ir; open: rtl, slack, clocks, electrical
+
+The four failures have one cause. ``equiv`` found 483 registers whose next
+states differ from the synthesized netlist, and the testbench fails on the
+final netlist. ``equiv`` on the placed database passed, on the clock tree
+stage's ``4_1_cts.odb`` passed, and on ``4_cts.odb`` after the shift hold
+step failed. Tracing one register's fan-in showed why::
+
+   before   wire25356/A <- u_doppler.count[0]$_DFF_PN0_/Q
+   after    wire25356/A <- u_control.config_window_start[9]$_DFF_PN0_/Q
+
+The restitch moved the input of the first buffer on the old last flop's path
+to ``scan_out``, and that buffer also drove functional loads. The restitch
+now leaves that path alone, disconnects only the port, drives it from a
+buffer of its own at the new last flop, and prunes the old path where it has
+no load left. Rebuilt from the same ``4_1_cts.odb``, the clock tree database
+passes ``equiv`` and the scan shift simulation (6,010 flops on 8 chains). The
+routed database has not been rebuilt with the fix.
+
+The other classes, on the sixth database, against the fifth:
+
+.. table:: Sign-off misses by class, fifth and sixth routed databases
+
+   ======================== ================================ ================================
+   class                    fifth (f3a68d4)                  sixth (a8eda1e)
+   ======================== ================================ ================================
+   setup, slow, 7.405 ns    -0.037 ns, 1 endpoint            +0.033 ns
+   hold, both modes         -0.22 slow, -0.14 fast, 54 SCD   -0.072 fast, 1 SCD
+   SRAM pin slew            9 pins, up to 1.42 ns            7 A_DIN pins, up to 0.668 ns
+   SRAM pin capacitance     23 A_DOUT, up to 84 fF           1 A_DOUT, 69 fF
+   fanout                   pass                             20 tap root buffers at 16
+   clock-pin slew, typical  7 pins, 218 ps                   20 pins, 348 ps (u_ingress)
+   register skew (own)      0.262 slow, 0.334 fast           0.205 slow, 0.237 fast
+   rtl next states          884 differ, 357/340 unpaired     483 (restitch) + 8, 4/0 unpaired
+   cell area                956,314 um2                      900,500 um2
+   ======================== ================================ ================================
+
+The hold miss is the kind that the post-route hold stage repairs (run record
+"post-route hold repair"), which joined the flow in commit fb22535. The tap
+root buffers drive two subtrees of eight taps each, so the tap script must
+keep the root's fanout within the kit's limit of 8, and the slow clock pins
+of ``u_ingress`` sit on one long leaf. Neither was fixed in this session.

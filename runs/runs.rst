@@ -28,4 +28,5 @@ with extracted parasitics.
    f3a68d4  routed    7.405        -0.037   -0.037   -0.14    0         0     956,314 um2  route_first.rst
    32c63e9  global rt 7.405        -0.01    --       +0.04    failed    --    --           closure_first.rst
    32c63e9  global rt 7.405        +0.08    --       +0.05    56 gcells --    --           closure_first.rst
+   a8eda1e  routed    7.405        +0.033   0        -0.072   0         0     900,500 um2  closure_first.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================

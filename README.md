@@ -8,56 +8,67 @@ inverse FFT, and 128 half-chip delay bins are kept as one row of a
 correlation matrix. Every 32 periods the matrix is read across periods with
 the code-Doppler slip, transformed by a 32-point Doppler FFT and added as
 power into a 128 x 32 noncoherent grid, whose eight strongest cells are
-reported. The block holds 15 SRAM macros and about 32,000 logic cells.
+reported. The block holds 15 SRAM macros and was planned at about 32,000
+logic cells. The synthesized netlist of the frozen RTL has 47,627 cells
+(sixth routed run, `runs/signoff.csv`, figure `synth_cells`), and 45,560
+cells with 727,495 um2 of logic after scan insertion (`make size`, run
+record "register pairing of the RTL check").
 
 ![routed layout](runs/routed.png)
 
+The picture is the sixth routed database (commit a8eda1e).
+
 ## Status
 
-The RTL, the reference model and the testbench are complete, and the RTL is
-**frozen at commit 7af651a** with the outline below. The block has been taken
-to a routed, filled GDS at the real clock of 7.405 ns and `signoff run` has
-been made whole on it, in both modes (function and scan shift) at the slow,
-typical and fast corners. The design is **not signed off**: setup, hold,
-slew and capacitance, clock-pin slew, the rtl check's register pairing and
-the register skew target are still missed, and each miss stands in
-`signoff/pending` with its figure and cause. No ECO round has been made
-yet; it is the next step for the remaining setup endpoint and the hold
-misses on scan inputs. The second stepping (7.188 ns by timing ECO) has
-not been started.
+The RTL is **frozen at commit 7af651a**. The block is **not signed off** at
+either stepping.
+
+- First stepping (7.405 ns). The latest whole run, `make signoff` from a
+  clean clone of commit a8eda1e, reached a routed, filled GDS and ended
+  SIGNOFF FAIL with 20 checks passed. Its final netlist was broken by the
+  scan restitch, which moved a buffer that also drove functional loads, so
+  equiv, gatesim, power and ir failed. The fault is fixed in commit fb22535
+  and shown fixed on the clock tree database, but the routed database has
+  not been rebuilt. Slack, clocks, electrical and rtl are still open, each
+  with its figure in `signoff/pending`.
+- Second stepping (7.187 ns). The ECO rounds, their change count and the
+  sign-off configuration `signoff/acq_engine_s2.toml` exist and were
+  rehearsed on the fifth database (run record "trial timing ECO round at 7.187 ns"), but the
+  stepping has not been built or signed off.
+
+The outline was fixed at RTL freeze and is held by the locked limits.
 
 | outline at RTL freeze | width x height (um) | area |
 |---|---|---|
 | die | 2478.72 x 1558.62 | 3.863 mm2 |
 | core | 2458.56 x 1538.46 (1.598:1) | 3.782 mm2 |
 
-The outline comes from the scan-inserted cell area measured on the frozen
-RTL (737,091 um2 of logic, 1,264,693 um2 of SRAMs) at 53% of the core
-(`make size`, Acquisition Engine Design Plan, section 4.4).
+The targets and the measured figures are given below. Figures of the first
+stepping come from the sixth routed database (commit a8eda1e, run record
+"closure of the first stepping", section 5) unless another run is named.
 
-The figures below come from the whole `signoff run` on the fifth routed
-database (flow of commit f3a68d4, RTL 7af651a) and the project's own checks
-on it, as the run record "first routed databases" gives them; the run
-column names the record in `runs/`, and `runs/signoff.csv` holds the recorded
-figures.
-
-| target | limit | measured | run |
+| target | limit | first stepping | second stepping |
 |---|---|---|---|
-| `clk_acq` period, first stepping | 7.405 ns | routed: setup WNS -0.037 ns (1 endpoint), hold WNS -0.22 ns (scan inputs), missed | runs/route_first.rst |
-| `clk_acq` period, second stepping | 7.188 ns | not started | |
-| cycles per period x butterflies | at most 25,000 | 22,272 x 1 | bench `test=workload` |
-| cycles added per block | at most 4,500 | 4,162 | bench `test=workload` |
-| testbench on RTL and both netlists | 10 runs pass | pass (bench, gatesim) | runs/route_first.rst |
-| coverage, lines and branches | 90% | 98.8% and 97.3% | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | `signoff --only mutants` |
-| DRC, LVS, antennas, routing | clean | clean | runs/route_first.rst |
-| static IR drop | 2% per rail | 0.18% VDD, 0.12% VSS | runs/route_first.rst |
-| power at the workload | about 100 mW | 85.3 mW | runs/route_first.rst |
-| starting utilization | 53% | 52.92% | `scripts/check_floorplan.py` |
-| register clock skew | 150 ps | 262 ps slow, 334 ps fast, missed | `make clock-report` |
-| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 1.04 to 1.13 ns, 0.64 to 0.68 ns | `make clock-report` |
-| scan shift through every chain | 8 chains | passes on the final netlist | `make scan-shift` |
-| no unknown control output after reset | four-state | passes on the final netlist | `make xprop` |
+| `clk_acq` period | 7.405 ns, then 7.187 ns | setup WNS +0.033 ns at 7.405 ns; hold -0.072 ns on 1 scan input (fast) | not built; the fifth database timed at 7.187 ns had WNS -0.255 ns on 9 endpoints |
+| `clk_smp` period | 15.273 ns | met | not built |
+| shift mode, both tester clocks | 40 ns | setup met, hold as above | not built |
+| sequencer link budget | 65% of the period outside | met (sdc, constrained) | not built |
+| snapshot stream budget | 45% of the period outside | met (sdc, constrained) | not built |
+| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | not built |
+| outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 (goals pass) | frozen |
+| cycles per period x butterflies | at most 25,000 | 22,272 x 1 | same RTL |
+| cycles added per block | at most 4,500 | 4,162 | same RTL |
+| testbench on RTL and both netlists | 10 runs pass | RTL passes, final netlist fails (restitch fault) | not built |
+| coverage, lines and branches | 90% | passes | same RTL |
+| mutants | 26 of 30, 14 of 20 | passes | same RTL |
+| DRC, LVS, antennas, routing | clean | clean | not built |
+| static IR drop | 2% per rail | not run (activity run failed) | not built |
+| power at the workload | about 100 mW | not run (activity run failed) | not built |
+| starting utilization | 53% | 52.67% | frozen |
+| register clock skew | 150 ps | 205 ps slow, 237 ps fast, missed | frozen tree |
+| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 1.04 to 1.13 ns slow, 0.56 to 0.66 ns fast | frozen tree |
+| scan shift through every chain | 8 chains | passes on the rebuilt clock tree database | not built |
+| no unknown control output after reset | four-state | passes on the sixth final netlist | not built |
 
 ## Layout of the repository
 
@@ -97,12 +108,12 @@ a stage reruns only when the content of its inputs changes.
 
     make signoff
 
-rebuilds from a clean checkout to the GDS, runs `signoff run` whole and then
-the project's own checks on the final database (`make own-checks`: scan
-shift through every chain, four-state reset simulation of the final
-netlist, clock skew, insertion and SRAM clock offset, and utilization). It
-takes about 1.5 hours on 8 cores and is not part of CI, and it has not yet
-been run end to end as one command (run record "first routed databases",
-section 7). `make
-routed-picture` draws the routed layout. `SIGNOFF_ARGS=--record` renews
+rebuilds from a clean checkout to the GDS of the first stepping, including
+the post-route hold stage, runs `signoff run` whole on it and the own checks
+(`make signoff-first`), then the ECO rounds of `eco/` on its sign-off
+parasitics and `signoff run` on `signoff/acq_engine_s2.toml` with the own
+checks of the second stepping (`make signoff-second`). The first stepping
+alone took about 100 minutes to sign-off on 8 cores. `make views` writes the
+hand-off views of both steppings (integration notes, section "Views"), and
+`make routed-picture` draws the routed layout. `SIGNOFF_ARGS=--record` renews
 `runs/signoff.csv`.
