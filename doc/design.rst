@@ -186,12 +186,14 @@ own small tree in the ingress zone.
 
 The tree as built differs from this plan in two ways. The SRAM branch leads
 the register mean by 1.10 ns at the slow corner, because with 0.95 ns the
-read path into the word registers missed setup at global route. The tree
-builder leaves the registers of ``clk_acq`` spread over about 0.6 ns, the
-gated subtrees being its coarsest part, and each group of registers on one
-driver is padded with buffers up to the latest group that is not an outlier.
-The routed skew is 0.26 ns at the slow corner (run record "first routed
-databases", section 6), so the 150 ps target is still missed.
+read path into the word registers missed setup at global route. Every clock
+domain that spans the die is cut into taps of at most 64 registers within
+300 um, each driven by a buffer at its centre, the tree builder builds each
+tap net by name, and the taps and gates are padded up to the latest one.
+The routed skew is 0.205 ns at the slow corner and 0.237 ns at the fast
+corner (run record "closure of the first stepping", section 5), so the
+150 ps target is still missed after three tree structures (run record
+"clk_acq tree built on compact taps").
 
 7 Timing plan
 =============
