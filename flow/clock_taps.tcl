@@ -8,7 +8,10 @@
 # a compact one of up to 300 registers stays within 0.08 ns. Every domain
 # wider than CTS_TAP_SPAN or larger than CTS_TAP_SIZE is cut by median
 # bisection into compact groups, and each group gets a tap buffer at its
-# centre. The tree builder then sees only compact nets.
+# centre. The tree builder then sees only compact nets. Small groups are
+# split by span too: on the sixth routed database a group of 14 registers of
+# u_ingress spread over 670 um hung on one tap, and its leaf nets reached
+# 348 ps of clock-pin slew at the typical corner.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set tap_size   $::env(CTS_TAP_SIZE)
@@ -30,7 +33,7 @@ proc bisect {sinks size span} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $size && (max($width, $height) <= $span || [llength $sinks] <= $size / 4)} {
+  if {[llength $sinks] <= $size && max($width, $height) <= $span} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 1 : 2}]

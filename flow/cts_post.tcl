@@ -19,7 +19,9 @@ proc clock_buffer {net pins cell name location} {
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # The SRAM pins are still off the tree here; their branch follows the
-# registers' balanced arrival.
+# registers' balanced arrival. Wide clock buffers are split first, so that
+# the balance sees the final number of levels.
+source $::env(CLOCK_FANOUT_TCL)
 source $::env(CLOCK_BALANCE_TCL)
 source $::env(MACRO_CLOCK_TCL)
 

@@ -144,6 +144,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getPlacementStatus] [[$inst getMaster] getName]]
 }
 
+# SRAM pins over slew or load on these parasitics get their buffers first,
+# in the function-mode session only; the hold repair then sees them.
+if {$mode eq "func"} {
+  source $::env(PROJECT_ROOT)/flow/macro_pin_eco.tcl
+}
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -verbose
 
 # Only new and resized cells may move: every other cell is locked for the
@@ -220,7 +226,7 @@ foreach inst $added {
     [join [lsort -unique [delayed_pins $inst]] " "]]
 }
 close $log
-utl::info FLW 9102 "$mode: [llength $added] hold buffers, [llength $resized] cells resized, [dict size $changed] nets to route"
+utl::info FLW 9102 "$mode: [llength $added] cells added (hold buffers, and SRAM pin buffers in func), [llength $resized] cells resized, [dict size $changed] nets to route"
 
 write_db $results/5_4_hold_$mode.odb
 utl::info FLW 9109 "post-route hold $mode done"

@@ -18,6 +18,14 @@ export SKIP_INCREMENTAL_REPAIR       = 0
 export SKIP_ANTENNA_REPAIR           = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 
+# ---------------------------------------------------------------- post-route SRAM pins
+# Thresholds of macro_pin_eco.tcl on the flow's extraction, which reads 1.11
+# times lower than sign-off's on these nets (derivation in the script).
+export MACRO_ECO_SLEW   = 0.45
+export MACRO_ECO_CAP    = 50
+export MACRO_ECO_BUFFER = sg13g2_buf_4
+export MACRO_ECO_SETUP  = 0.30
+
 # ---------------------------------------------------------------- detailed route and fill
 # Decap cells break M1.b on IHP, so the rows get plain fill.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
