@@ -57,6 +57,15 @@ inputs are driven by registers of the owning unit.
 
 The 15 macros cover 1.265 mm2.
 
+One change was made to the RTL after it was frozen. The fill lanes of
+``acq_ingress`` (``lane_i``, ``lane_q``) had no reset. Every write sets bit 0
+of ``lane_i``, so synthesis held that bit at a constant 1, and the sign-off's
+RTL comparison found eight next states of the FFT's write-data registers
+that differ from the RTL in states before the first lane write (run record
+"register pairing of the RTL check", section 5). The lanes now reset to zero
+with the reset of their clock domain, which leaves every flop of the netlist
+with a register of the RTL to pair with.
+
 3 Clocks, modes and budgets
 ===========================
 
@@ -190,6 +199,10 @@ read path into the word registers missed setup at global route. Every clock
 domain that spans the die is cut into taps of at most 64 registers within
 300 um, each driven by a buffer at its centre, the tree builder builds each
 tap net by name, and the taps and gates are padded up to the latest one.
+A group is cut by its span however few registers it has, and every clock
+buffer that the tree builder leaves with more than eight loads (the root of
+a short H-tree drives all its leaf buffers) gets them split behind new
+buffers before the padding.
 The routed skew is 0.205 ns at the slow corner and 0.237 ns at the fast
 corner (run record "closure of the first stepping", section 5), so the
 150 ps target is still missed after three tree structures (run record

@@ -262,9 +262,15 @@ module acq_ingress (
     end
   end
 
+  // The lanes are reset to zero. Every write sets bit 0 of lane_i, so
+  // without a reset synthesis held that bit at constant 1, and the netlist
+  // then differed from this register in the states before the first write.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    always_ff @(posedge clk_fill) begin
-      if (write_chip) begin
+    always_ff @(posedge clk_fill or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_i[lane] <= 5'h00;
+        lane_q[lane] <= 5'h00;
+      end else if (write_chip) begin
         lane_i[lane] <= lane_chip[lane] ? 5'h1f : 5'h01;
         lane_q[lane] <= 5'h00;
       end else if (write_sample) begin
