@@ -55,11 +55,13 @@ all: place
 # ============================================================================
 # A stage reruns when the hash of its inputs changes, whatever the file dates.
 # Each hash covers the files, the RTL list and the hash of the stage before.
+# The list names the files relative to the checkout, so that a checkout
+# elsewhere finds its stages up to date.
 
 define stage_hash
 $(STAMPS)/$(1).hash: FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo "$(abspath $(RTL_FILES))"; cat $(2); } | sha256sum > $$@.new
+	@{ echo "$(RTL_FILES)"; cat $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -198,18 +200,24 @@ signoff-first: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Second stepping at 7.187 ns: the ECO rounds edit on the first stepping's
-# sign-off parasitics, which the flow's own extraction reads about 0.2 ns
-# optimistic at the slow corner.
+# Second stepping at 7.187 ns. Each ECO round edits on the sign-off
+# parasitics of its start database (the flow's own extraction reads the slow
+# corner about 0.1 ns optimistic) and is signed off whole with
+# signoff/acq_engine_s2.toml; the next round starts from it only if it did
+# not pass. Where none passes, the best round is the stepping's database.
 FIRST_SPEF = $(BUILD)/signoff/acq_engine/parasitics
 
 signoff-second:
 	@test -f $(FIRST_SPEF)/slow_1p08V_125C.spef || { echo "signoff-second: run signoff-first first"; exit 1; }
-	$(MAKE) --no-print-directory eco ECO_SPEF_SLOW=$(FIRST_SPEF)/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(FIRST_SPEF)/fast_1p32V_m40C.spef
-	status=0; \
-	signoff run signoff/acq_engine_s2.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine_s2 \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	@test -n "$(ECO_ROUNDS)" || { echo "signoff-second: no eco/round*.tcl"; exit 1; }
+	status=1; passed=""; \
+	for round in $(ECO_ROUNDS); do \
+	  $(MAKE) --no-print-directory eco-$$round || break; \
+	  if signoff run signoff/acq_engine_s2.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine_s2_$$round \
+	       -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); then status=0; passed=$$round; break; fi; \
+	done; \
+	if [ -z "$$passed" ]; then $(MAKE) --no-print-directory eco-best || status=1; fi; \
+	$(MAKE) --no-print-directory eco-changes || status=1; \
 	$(MAKE) --no-print-directory own-checks-second || status=1; \
 	exit $$status
 

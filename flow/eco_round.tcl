@@ -176,7 +176,7 @@ foreach name $removed {
   }
 }
 utl::info FLW 9205 "[llength $added] added, [llength $removed] removed,\
-  [llength $changed_cells] resized or moved, [llength $rewired] with pins swapped"
+  [llength $changed_cells] resized or moved, [llength $rewired] with a pin on another net"
 
 # Only the round's own cells may move in legalisation
 set_placement_padding -global \
