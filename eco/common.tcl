@@ -183,8 +183,11 @@ proc median {values} {
 
 # Every logic cell on a path within $slack of failing is moved to the median
 # of the other pins on its nets where that shortens its nets together by at
-# least $gain microns. The legaliser of the round then puts it on the
-# nearest free site. Flops, macros, clock cells and dont_touch cells stay.
+# least $gain microns and lengthens none of them by more than 5 um. The
+# legaliser of the round then puts it on the nearest free site. Buffers,
+# flops, macros, clock cells and dont_touch cells stay: on the sixth
+# database a rebuffer moved towards its loads took 111 fF of wire onto the
+# net of the buf_16 ahead of it, and the path lost 0.09 ns.
 proc move_toward_pins {slack gain} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -201,6 +204,7 @@ proc move_toward_pins {slack gain} {
       dict set seen [$inst getName] 1
       set master [$inst getMaster]
       if {[$inst isDoNotTouch] || [$master isBlock] || [$master isSequential]
+          || [string match sg13g2_buf_* [$master getName]]
           || [string match clk* [$inst getName]] || [$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
       set nets {}
       foreach iterm [$inst getITerms] {
@@ -225,11 +229,15 @@ proc move_toward_pins {slack gain} {
       set y1 [median $ys]
       set before 0.0
       set after 0.0
+      set longer 0
       foreach net $nets {
-        set before [expr {$before + [net_span $net $inst $x0 $y0]}]
-        set after  [expr {$after + [net_span $net $inst $x1 $y1]}]
+        set old_span [net_span $net $inst $x0 $y0]
+        set new_span [net_span $net $inst $x1 $y1]
+        if {$new_span > $old_span + 5.0} { set longer 1 }
+        set before [expr {$before + $old_span}]
+        set after  [expr {$after + $new_span}]
       }
-      if {$before - $after < $gain} continue
+      if {$longer || $before - $after < $gain} continue
       set width  [expr {[$master getWidth] / 2.0 / $dbu}]
       set height [expr {[$master getHeight] / 2.0 / $dbu}]
       $inst setLocation [expr {round(($x1 - $width) * $dbu)}] [expr {round(($y1 - $height) * $dbu)}]

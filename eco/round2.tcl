@@ -19,7 +19,8 @@ set hold_before [hold_slacks 0.3]
 # 0.28 ns for the same cell on 10 fF. What is left on such a path is wire,
 # so every logic cell on a path within the margin of failing is moved to
 # the median of the other pins on its nets where that saves at least 20 um
-# of its nets' half-perimeter.
+# of its nets' half-perimeter and lengthens none of them by more than 5 um.
+# Buffers stay (eco/common.tcl gives the trial that showed why).
 lassign [move_toward_pins $eco_margin 20.0] moved saved
 utl::info FLW 9215 [format "round 2: %d cells moved towards their pins, %.0f um of half-perimeter saved" $moved $saved]
 

@@ -156,3 +156,70 @@ The hold miss is the kind that the post-route hold stage repairs (run record
 root buffers drive two subtrees of eight taps each, so the tap script must
 keep the root's fanout within the kit's limit of 8, and the slow clock pins
 of ``u_ingress`` sit on one long leaf. Neither was fixed in this session.
+
+6 Seventh and eighth routed databases
+=====================================
+
+Two clean clones were taken to sign-off with ``make signoff NUM_CORES=8
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``. The seventh (commit e74509e) is the
+sixth's flow with the restitch fix and the post-route hold stage; its
+placement and tree came out identical to the sixth's (same pad count, same
+head arrivals). The eighth (commit fc22763) adds the fixes below, each at
+the cause found on the sixth database:
+
+* ``flow/clock_fanout.tcl``: the tree builder leaves out the buffers of the
+  inner levels of a short H-tree, so each tap's root buffer drove its 16 leaf
+  buffers itself. Every clock buffer with more than 8 loads now gets its
+  loads split by median bisection behind new buffers of its own cell, ahead
+  of the balance (FLW-9075: 19 buffers over 8 loads, 38 buffers added).
+* ``flow/clock_taps.tcl``: groups of up to 16 registers were exempt from
+  the span limit; one group of ``u_ingress`` spread over 670 um on one tap,
+  and its leaf nets reached 348 ps of clock-pin slew. Groups are now cut by
+  span at any size (217 taps against 173). The placement estimate of the
+  clock-pin slew at the typical corner fell from 0.195 to 0.042 ns on the
+  sixth placement.
+* ``flow/macro_pin_eco.tcl``, in the function-mode session of the post-route
+  hold stage: SRAM inputs over 0.45 ns of slew and outputs over 50 fF on the
+  flow's extraction get a buffer beside the macro. On the sixth database that
+  extraction read the failing pins 1.10 to 1.11 times lower than sign-off
+  (A_DIN[21] of ``u_wb2`` 0.602 against 0.668 ns, A_DOUT[5] of ``u_cs0``
+  62.0 against 69.1 fF), hence the thresholds. The eighth database got 15
+  such buffers, all inputs.
+* ``rtl/acq_ingress.sv``: the fill lanes are reset, so that synthesis no
+  longer holds bit 0 of ``lane_i`` at a constant (design description,
+  section 2).
+
+.. table:: Sign-off by class, sixth to eighth routed databases (7.405 ns)
+
+   ======================== ============================ ============================ ============================
+   class                    sixth (a8eda1e)              seventh (e74509e)            eighth (fc22763)
+   ======================== ============================ ============================ ============================
+   setup, slow              +0.033 ns                    +0.043 ns                    +0.201 ns
+   hold, fast, both modes   -0.072 ns, 1 SCD             +0.056 ns                    +0.032 ns
+   equiv, gatesim, power    fail (restitch fault)        pass                         pass
+   SRAM pin slew            7 A_DIN, up to 0.668 ns      2 A_DIN, up to 0.716 ns      pass
+   SRAM pin capacitance     1 A_DOUT, 69.1 fF            1 A_DOUT, 69.1 fF            pass
+   fanout                   20 tap roots at 16           20 tap roots at 16           pass
+   clock-pin slew, typical  20 pins, 348 ps              13 pins, 228 ps              pass
+   rtl                      483 + 8 next states differ   8 next states differ         pass
+   register skew (own)      0.205 slow, 0.237 fast       not run                      0.267 slow, 0.277 fast
+   power, IR drop           not run                      78.6 mW, 0.19%               79.9 mW, 0.19%
+   cell area                900,500 um2                  906,881 um2                  901,514 um2
+   ======================== ============================ ============================ ============================
+
+Both runs ended ``SIGNOFF FAIL`` only because ``signoff/pending`` still held
+rows for checks that now pass (``fail pending/*: nothing fails under the
+pending row``): on the eighth database every check passed apart from those
+rows, among them drc (1,932 s), lvs, antenna and routing. The rows were
+removed in commit 819df38. The seventh run's own clock report was not run,
+since its second stepping was stopped for the new ECO rounds.
+
+On the eighth database the post-route hold stage added 15 SRAM pin buffers
+and 15 hold buffers in function mode and none in shift mode, and routed them
+with 3 antenna rounds in 1,028 s (FLW-9105). Scan shift (6,011 flops on 8
+chains) and the four-state reset simulation pass on its final netlist.
+
+The register skew rose from 0.205 to 0.267 ns at the slow corner: the split
+tap roots give 19 taps one buffer level more, which the balance evens out
+head by head, but not inside each tap. It stays listed under
+``register_skew``.

@@ -1,0 +1,117 @@
+=====================================================
+Run record: timing ECO rounds of the second stepping
+=====================================================
+
+.. ============================================================================
+.. eco_rounds.rst
+.. Timing ECO rounds at 7.187 ns, rehearsals and the rounds of record
+.. ============================================================================
+
+1 Engine
+========
+
+``make signoff-second`` runs the rounds of ``eco/`` in turn on the first
+stepping's ``6_final.odb``, each as a flow variant (``eco1`` to ``eco3``) of
+``flow/eco_round.tcl``:
+
+* the edit session reads the start database with the sign-off parasitics of
+  that database at both corners (the first stepping's sign-off for the
+  first round, the round before's sign-off for the others), protects flops,
+  macros and every clock-tree cell, and sources the round's script;
+* only the round's new, resized and moved cells are legalized, every net on
+  them loses its wires, and global and detailed routing run incrementally
+  (the clock nets' non-default rule is dropped for the route, as in the
+  post-route hold stage);
+* fill, the stock final report and the GDS follow, then one timing session
+  for each mode and corner on the flow's own extraction;
+* ``signoff run signoff/acq_engine_s2.toml`` signs the round off whole. A
+  round that passes ends the ECO; otherwise the next round starts from it.
+  Where none passes, ``scripts/eco_best.py`` names the round whose worse of
+  setup and hold slack is highest, and that round becomes the variant
+  ``eco``.
+
+``scripts/eco_changes.py`` counts the instances touched over all rounds
+against the first stepping (every standard cell but fill and tap cells) and
+checks that the flops and the macros' places are unchanged.
+
+2 Rehearsals on the sixth routed database
+=========================================
+
+The sixth database (commit a8eda1e) was the only routed one with sign-off
+parasitics when the rounds were written. At 7.187 ns on those parasitics it
+failed setup on 80 endpoints (WNS -0.352 ns, TNS -6.22 ns): 68 link
+registers behind the ports ``seq_res_ready`` and ``seq_cfg_valid``, and 12
+twiddle-multiplier partial products and butterfly registers of lane 0 of the
+FFT behind ``u_fft.inverse`` and ``u_fft.bit_d``.
+
+Reading the worst paths named three causes:
+
+* ``u_fft.inverse`` to ``ii_low[4]`` ran through 16 ``rebuffer`` cells in
+  series, each a ``buf_1`` driving only the next one on a few microns of
+  wire, 2.3 ns in all. The block held chains of 7, 16, 16 and 18 such cells,
+  left by the flow's setup repair, and two cells of the kind on each port
+  path.
+* ``u_fft.inverse`` to ``ir_low[15]`` is 40 stages of xor2_1, xnor2_1 and
+  nand2 cells, most of which come in one drive only, with single-load
+  buffers between them on nets of 6 to 30 fF, such as ``place17414`` (a
+  ``buf_1`` between two xor2 stages, 0.16 ns) and ``place16594`` (a ``buf_2``
+  ahead of the flop, 0.21 ns).
+* the port paths have 8 to 9 stages after the input buffer, behind a budget
+  of 35% of the period.
+
+Each rehearsal ran on its own copy of the sixth database with 3 threads and
+was timed by ``signoff run signoff/acq_engine_s2.toml --only slack`` (and
+``electrical`` for the last). The sixth database's own hold miss (-0.072 ns,
+one scan input, from before the post-route hold stage) and its electrical
+misses are in every column.
+
+.. table:: First-round rehearsals on the sixth database at 7.187 ns, sign-off figures
+
+   ============================================ =========== ========= ==================================
+   round 1 variant                              setup WNS   failing   notes
+   ============================================ =========== ========= ==================================
+   start                                        -0.352 ns   80        --
+   A: sizing up and pin swaps                   -0.097 ns   --        11 resized by the old round
+   B: chains cut, sizing and swaps,             -0.181 ns   --        38 delay cells; a swap lengthened
+   repair_timing -hold                                                a net of ir_low[15]'s path by 4 fF
+   C: chains cut, sizing up only (margin 0.10), -0.147 ns   --        38 delay cells on phantom misses
+   repair_timing -hold
+   D: chains and surplus buffers cut, sizing    -0.084 ns   2         45 cells removed, 57 resized;
+   up (margin 0.10), hold mended where worse                          0.18% of the instances
+   ============================================ =========== ========= ==================================
+
+What each variant taught:
+
+* Pin swaps move a net between pins, so its wire is routed again, and the
+  new wire can be longer than the old one: in B the swap on ``_55228_``
+  lengthened the net of ``_55227_`` from 17.2 to 21.2 fF, and that path
+  lost 0.08 ns. Swaps were dropped.
+* With both corners loaded, the edit session reads the clock-gated domains'
+  hold at the fast corner up to 0.16 ns worse than sign-off, one corner at
+  a time: 8 misses down to -0.113 ns where sign-off saw one at -0.072 ns.
+  ``repair_timing -hold`` then put 38 delay cells on nets of the paths being
+  sped up, and C lost 0.05 ns against D on ``ir_low[15]`` in small steps of
+  added load. The rounds now mend only the hold that they make worse
+  themselves (``mend_hold`` in ``eco/common.tcl``).
+* ``remove_buffers`` merges the buffer's two nets, and the incremental
+  global router then looks for global routes of both at the buffer's pin,
+  which a routed database read back does not hold (GRT-0703). The rounds
+  take buffers out by hand: the loads move onto the input net, and the
+  buffer and its output net are deleted.
+* The session keeps the old parasitics of every net that it changes until
+  the round is routed and extracted, so it reads the changed paths
+  optimistic: D ended at -0.006 ns on the flow's extraction and at
+  -0.084 ns at sign-off. The sizing margin is 0.10 ns.
+
+A second round (cells on the failing paths moved to the median of the other
+pins on their nets where that saved at least 20 um, then sizing up) was run
+on D's result with D's sign-off parasitics. It moved 8 cells, saved 388 um of
+half-perimeter in its own estimate, resized 41 cells, and made the worst
+path worse: -0.120 ns against D's -0.084 ns at sign-off. The path to
+``ir_low[15]`` shows why: ``rebuffer25875``, a ``buf_16``, moved towards its
+loads, and the net of the ``buf_16`` ahead of it grew from 115 to 226 fF,
+0.09 ns later at that stage. A shorter sum of half-perimeters is no measure
+of delay when it moves wire from one stage to the next. The moves now leave
+buffers alone and take only cells whose nets all get shorter (none longer
+by more than 5 um); on the sixth database that leaves 3 cells and 99 um.
+This version has not been routed.
