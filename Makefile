@@ -206,6 +206,8 @@ signoff-first: final
 # signoff/acq_engine_s2.toml; the next round starts from it only if it did
 # not pass. Where none passes, the best round is the stepping's database.
 FIRST_SPEF = $(BUILD)/signoff/acq_engine/parasitics
+# SIGNOFF OPEN also exits 0, so a round counts as passed on its verdict.
+SIGNOFF_PASSED = $(PYTHON) -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')"
 
 signoff-second:
 	@test -f $(FIRST_SPEF)/slow_1p08V_125C.spef || { echo "signoff-second: run signoff-first first"; exit 1; }
@@ -213,8 +215,9 @@ signoff-second:
 	status=1; passed=""; \
 	for round in $(ECO_ROUNDS); do \
 	  $(MAKE) --no-print-directory eco-$$round || break; \
-	  if signoff run signoff/acq_engine_s2.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine_s2_$$round \
-	       -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); then status=0; passed=$$round; break; fi; \
+	  signoff run signoff/acq_engine_s2.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine_s2_$$round \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); \
+	  if $(SIGNOFF_PASSED) $(BUILD)/signoff/acq_engine_s2_$$round/report.json; then status=0; passed=$$round; break; fi; \
 	done; \
 	if [ -z "$$passed" ]; then $(MAKE) --no-print-directory eco-best || status=1; fi; \
 	$(MAKE) --no-print-directory eco-changes || status=1; \

@@ -229,3 +229,36 @@ and at global route therefore run with a setup margin of 0.22 ns, the
 difference of the two periods (7.405 - 7.187 = 0.218 ns) rounded up. The
 first stepping is still timed and signed off at 7.405 ns, and the ECO is left
 with what routing and extraction take back.
+
+7.1 Timing ECO of the second stepping
+-------------------------------------
+
+The ECO keeps the first stepping's tree, chains, macros and pins, so what it
+can change is the logic of the paths that fail at 7.187 ns. Its classes
+were chosen from the worst paths of the sixth routed database at 7.187 ns
+on its sign-off parasitics (80 endpoints, WNS -0.352 ns; run record "timing
+ECO rounds of the second stepping", section 2):
+
+* chains of single-load ``rebuffer`` cells that the flow's setup repair left
+  on side paths (up to 18 in series, 2.3 ns on one path) are cut down to
+  their last cell;
+* single-load buffers on nets of at most 15 fF, which neither isolate a
+  fanout nor drive a long wire, are taken out, since the paths between them
+  are xor2 and xnor2 stages that come in one drive only;
+* the remaining stages are sized up with a margin of 0.10 ns, which covers
+  the stale parasitics of the changed nets in the edit session;
+* hold is mended only where the round itself made it worse, because a
+  session with both corners loaded reads the clock-gated domains' hold up
+  to 0.16 ns pessimistic;
+* a second round would move logic cells towards their pins where all their
+  nets get shorter, and a third would apply every class again at 0.15 ns.
+
+Buffering of long nets and cloning are not available on a routed database
+read back into OpenROAD (RSZ-0074, GRT-0703), and pin swaps were dropped
+after one lengthened a rerouted net by 4 fF.
+
+The flow's setup margin of 0.22 ns (section 7) left the eighth routed
+database (commit fc22763) at 7.187 ns with 2 failing endpoints and a WNS of
+-0.017 ns on its sign-off parasitics. The first round took out one surplus
+buffer and resized two cells, and sign-off of the result passed setup and
+hold at 7.187 ns in both modes and at all three corners.

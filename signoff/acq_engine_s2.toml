@@ -44,8 +44,10 @@ reason = "timing ECO rounds on the routed first stepping"
 # Feed points: the chip's TopMetal2 rails (horizontal, 100 um pitch per net,
 # VDD at y = 25 + 100k, VSS at y = 75 + 100k) where they cross the block's
 # TopMetal1 straps of the same net. Written by flow/power_sources.tcl
-# (make power-sources) from the database.
+# (make power-sources) from the database. The workload run takes the
+# second stepping's period: the bench reads the first +period_ns it is given.
 [power]
+workload = "test=workload +period_ns=7.187"
 sources.VDD = [
   ["TopMetal1", 61.480, 25.000],
   ["TopMetal1", 137.080, 25.000],
