@@ -115,3 +115,52 @@ of delay when it moves wire from one stage to the next. The moves now leave
 buffers alone and take only cells whose nets all get shorter (none longer
 by more than 5 um); on the sixth database that leaves 3 cells and 99 um.
 This version has not been routed.
+
+3 First round on the eighth routed database
+===========================================
+
+The eighth database (commit fc22763, run record "closure of the first
+stepping", section 6) came out of the flow with 0.201 ns of setup slack at
+7.405 ns. ``make signoff-second`` of commit 819df38 was run on its build in
+a clone of that commit (``/var/cache/acq_engine/reh8``) with 8 threads. At
+7.187 ns on the first stepping's sign-off parasitics the edit session read
+(FLW-9201)::
+
+   before  func   slow  setup WNS  -0.017 ns, TNS    -0.022 ns,     2 failing endpoints
+   before  func   fast  hold  WNS   0.000 ns, TNS     0.000 ns,     0 failing endpoints
+
+and the round did::
+
+   round 1: 0 of 0 rebuffer cells in series taken out, on paths within 0.05 ns
+   round 1: 1 of 1 single-load buffers on short nets taken out
+   Resized 2 instances: 2 up
+   round: 0 delay cells for hold, 0 endpoints left
+   round routed with 0 antenna rounds in 295 s
+
+No chain was left on this database: the ``rebuffer`` chains of the sixth
+had come from the repair at global route against the buffers of the old
+tree. ``scripts/eco_changes.py`` counted 3 instances touched of 55,961
+(0.01%, 1 removed, 2 resized, 1 of them moved by the legaliser), flops 6,011
+to 6,011 and the 15 macros in place; ``[frozen]`` found 0 changes in ports,
+logic, clock tree, pins, pin order and outline.
+
+Sign-off of the round (``build/signoff/acq_engine_s2_round1``) ended::
+
+   SIGNOFF FAIL acq_engine_s2 (not signed off): 27 passed; failed: power, ir, record
+
+with setup +0.116 ns and hold +0.032 ns in the function mode (slow and fast
+corner), and the shift mode at +4.806 and +0.032 ns. The three failures
+were of the configuration, not of the layout:
+
+* ``power``: the workload bench ran ``clk_acq`` at 7.406 ns, the first
+  stepping's period, where the mode signs off 7.187 ns. The configuration
+  now passes ``+period_ns=7.187`` to the workload run (the bench reads the
+  first ``+period_ns`` it is given); ``signoff run --only power`` on the same
+  build then passed at 82.2 mW (``/var/cache/acq_engine/pw8``).
+* ``ir`` needs the workload's power.
+* ``record``: ``runs/signoff.csv`` had no row of ``acq_engine_s2``, since the
+  rehearsal ran without ``--record``.
+
+Views of both steppings were made from this build by ``make views``
+(12 minutes on 2 threads); the LEF check and the model checks at the three
+corners passed on both.

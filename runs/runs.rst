@@ -29,4 +29,8 @@ with extracted parasitics.
    32c63e9  global rt 7.405        -0.01    --       +0.04    failed    --    --           closure_first.rst
    32c63e9  global rt 7.405        +0.08    --       +0.05    56 gcells --    --           closure_first.rst
    a8eda1e  routed    7.405        +0.033   0        -0.072   0         0     900,500 um2  closure_first.rst
+   a8eda1e  ECO rh. D 7.187        -0.084   -0.135   -0.072   --        --    --           eco_rounds.rst
+   e74509e  routed    7.405        +0.043   0        +0.056   0         0     906,881 um2  closure_first.rst
+   fc22763  routed    7.405        +0.201   0        +0.032   0         0     901,514 um2  closure_first.rst
+   fc22763  ECO rd. 1 7.187        +0.116   0        +0.032   0         0     901,497 um2  eco_rounds.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
