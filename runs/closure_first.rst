@@ -223,3 +223,55 @@ The register skew rose from 0.205 to 0.267 ns at the slow corner: the split
 tap roots give 19 taps one buffer level more, which the balance evens out
 head by head, but not inside each tap. It stays listed under
 ``register_skew``.
+
+7 Ninth run and the run of record
+=================================
+
+A clean clone of commit 819df38, whose flow, hooks, RTL and first-stepping
+configuration equal commit fc22763's apart from the pending rows, was taken
+to a filled GDS by ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8`` (69 minutes to
+``make final``). Its tree came out identical to the eighth's (FLW-9071: 1,042
+pads, heads 2.790 to 2.912 ns at the slow corner), but global and detailed
+routing did not: the post-route hold stage added 18 SRAM pin buffers and 3
+hold buffers against 15 and 15, and routed them with no antenna round in
+305 s against 3 rounds in 1,028 s. The ninth database is therefore another
+layout of the same netlist. Its sign-off (``signoff run
+signoff/acq_engine.toml`` on the ninth build, commit cf11c58's configuration,
+without ``--record``) ended ``SIGNOFF FAIL`` with three misses:
+
+.. table:: Eighth and ninth databases, same flow
+
+   ======================== ============================ ============================
+   figure                   eighth (fc22763)             ninth (819df38)
+   ======================== ============================ ============================
+   setup, slow, 7.405 ns    +0.201 ns                    +0.093 ns
+   hold, fast               +0.032 ns                    +0.060 ns
+   clock-pin slew, typical  pass                         153.3 ps on one pin
+                                                         (``u_fft.u_cs0.rdata[31]``)
+                                                         against 150
+   slew, slow               pass                         2.511 ns on one net
+                                                         (``fanout21663/A``,
+                                                         ``ANTENNA_232/A``) against
+                                                         2.507
+   record                   --                           ``power_mw`` not yet in
+                                                         ``runs/signoff.csv``
+   placed cells, cell area  55,961, 901,514 um2          55,807, 899,438 um2
+   power, IR drop           79.9 mW, 0.19%               79.8 mW, 0.19%
+   ======================== ============================ ============================
+
+Both misses of the layout are under 3% of their limits and come from the
+routing, which the flow does not reproduce from run to run although every
+stage runs with 8 threads. The flow keeps no margin on the clock-pin slew
+(the tree's leaves are judged only by sign-off) nor on the 2.5 ns slew
+limit of the kit's cells (the repairs aim at 0.75 ns on estimated wires, and
+one net still reached 2.51 ns routed). This is listed in
+``signoff/pending`` as ``first_stepping_rebuild``, and a rebuild of the first
+stepping must be signed off before it replaces the database of record.
+
+The run of record is therefore the eighth build: its flow stages ran in one
+clean clone of fc22763, and ``signoff run signoff/acq_engine.toml
+--record`` was run on it again with the configuration of commit cf11c58
+(section 6 gives its figures), followed by ``make signoff-second`` of the same
+commit on that build (run record "timing ECO rounds of the second stepping",
+section 4). The own checks of the eighth database (scan shift, four-state
+reset, clock report, floorplan) are those of its first run.
