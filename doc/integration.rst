@@ -225,48 +225,42 @@ output limit, so it is the input constraints that reject it.
                                 ``set_driving_cell``           every input, by 33 to 87 ps
    ============================ ============================== ===============================
 
-7.4 Trial on the fifth routed database
---------------------------------------
+7.4 Views of the run of record
+------------------------------
 
-The views were made from a copy of the fifth routed database
-(``/var/cache/acq_engine/build5``) in ``/var/cache/acq_engine/h_views/build``,
-log ``h_views/views_all.log``. No ECO database existed yet, so the second
-stepping was made from the same database at 7.187 ns, which tests the
-target and not the ECO. Both steppings together took 8.5 minutes on two
-threads.
+The views of both steppings were made by ``make views`` from the build of
+record (the eighth routed database and its first ECO round, run record
+"timing ECO rounds of the second stepping", section 4), in about 12 minutes
+on two threads. On both steppings the abstract has 127 pins with 190
+shapes, and the LEF check and the model checks at the three corners passed
+(195 port checks each). An earlier trial on the fifth routed database made
+the second stepping's views from the first stepping's database at 7.187 ns;
+it is superseded.
 
-The abstract has 127 pins with 190 shapes, and the LEF check passed. The
-logical netlist holds 59,822 instances and the physical one 181,434, the
-difference being 121,315 fill and 297 antenna cells. The ``shift`` SDC is
-0.8 MB, because its crossing bounds list the registers of each domain.
+The table gives the worst ``func`` slacks of the view sessions, which time
+the block without driving cells, in ns.
 
-The table below gives the worst ``func`` slacks of the view sessions, which
-time the block without driving cells, and the model check of the first
-stepping. With the driving cells kept, the same sessions gave sign-off's
-``func`` slacks of build5 within 1 ps at every corner (slow -0.037 and
--0.216 ns, logs ``h_views/scratch/driver_*.log`` and ``bad_model.log``).
+.. table:: Views of the run of record, func mode
 
-.. table:: build5 trial, func mode
+   ======= ====================== ====================== ======================
+   corner  stepping 1 setup (ns)  stepping 2 setup (ns)  hold, both (ns)
+   ======= ====================== ====================== ======================
+   slow    +0.201               +0.116               +0.127
+   typical +1.107                +1.030                +0.079
+   fast    +1.557               +1.480               +0.046
+   ======= ====================== ====================== ======================
 
-   ======= ============== ============== ====== ============== ============= ============= =============
-   corner  setup at 7.405 setup at 7.187 hold   clk_acq tree   inputs        output setup  output hold
-   ======= ============== ============== ====== ============== ============= ============= =============
-   slow    +0.027         -0.191         -0.152 1.706 to 3.201 within 0.1 ps -93 to -80 ps up to +623 ps
-   typical +1.038         +0.961         -0.123 1.055 to 2.134 within 0.1 ps -60 to -50 ps up to +390 ps
-   fast    +1.502         +1.426         -0.125 0.702 to 1.556 within 0.1 ps -39 to -36 ps up to +255 ps
-   ======= ============== ============== ====== ============== ============= ============= =============
-
-Slacks and the ``clk_acq`` tree delays of the models are in ns, and the
-three columns on the right are the model check's differences of the first
-stepping. The shortest ``clk_acq`` tree path leads to the SRAM clock pins,
-which are clocked early on purpose.
+The model check notes that output hold is not judged: the model is up to
+0.41 ns (slow), 0.25 ns (typical) and 0.15 ns (fast) optimistic at
+``seq_cfg_ready``.
 
 7.5 Limits
 ----------
 
 The model has a single clock-to-output table, the latest path, so its
 output hold is optimistic. In the trial it was so by up to 623 ps at the
-slow corner and 255 ps at the fast corner, at ``seq_res_valid``. Hold at the
+slow corner and 255 ps at the fast corner, at ``seq_res_valid``, and on the
+run of record by up to 0.41 ns at ``seq_cfg_ready``. Hold at the
 block's outputs must therefore be timed in the chip with the netlist and
 SPEF, or with at least that margin. The ``shift`` mode has no model, only its
 SDC. Neither netlist has been run through LVS or equivalence against the
