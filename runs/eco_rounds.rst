@@ -164,3 +164,43 @@ were of the configuration, not of the layout:
 Views of both steppings were made from this build by ``make views``
 (12 minutes on 2 threads); the LEF check and the model checks at the three
 corners passed on both.
+
+4 Rounds of record
+==================
+
+The second stepping of record is the first round on the eighth routed
+database, run by ``make signoff-second NUM_CORES=8 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record`` of commit cf11c58 on the eighth build, after that
+build's first stepping had been signed off again with ``--record`` (run
+record "closure of the first stepping", section 7). The round was the same
+as in section 3: one single-load buffer on a short net taken out, two cells
+sized up, no hold cell, routed with no antenna round in 285 s. Its sign-off
+ended::
+
+   SIGNOFF PASS acq_engine_s2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+so no second or third round ran. The figures of the start (the first
+stepping's database on its own sign-off parasitics at 7.187 ns, from the
+edit session) and of the round (sign-off) are:
+
+.. table:: Second stepping at 7.187 ns, worst slack in ns by mode and corner
+
+   ============== =========== =========== =========== =========== ======== ======== =========
+   database       func setup  func hold   shift setup shift hold  TNS      failing  touched
+                  slow        fast        slow        fast                 endpts   instances
+   ============== =========== =========== =========== =========== ======== ======== =========
+   start          -0.017      +0.032      --          --          -0.022   2        --
+   round 1        +0.116      +0.032      +4.806      +0.032      0        0        3 (0.01%)
+   ============== =========== =========== =========== =========== ======== ======== =========
+
+Setup at the typical and fast corners was +1.001 and +1.464 ns in the
+function mode, and hold at the slow and typical corners +0.079 and
++0.049 ns. The start's hold and shift figures are the first stepping's
+sign-off at 7.405 ns, since the edit session times the function mode only.
+``scripts/eco_changes.py`` counted 1 removed, 2 resized and 1 of them moved
+by the legaliser, 6,011 flops before and after, and the 15 macros in place,
+and ``[frozen]`` found no change in ports, logic, clock tree, pins, pin order
+or outline. Power at the workload, now run at 7.187 ns, is 82.2 mW and the
+static IR drop 0.20%. Scan shift through all 8 chains passes on the round's
+netlist, and so does the four-state reset simulation. The worst slack of the round, +0.116 ns at the slow corner, is the
+hand-off figure of the second stepping.

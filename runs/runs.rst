@@ -33,4 +33,13 @@ with extracted parasitics.
    e74509e  routed    7.405        +0.043   0        +0.056   0         0     906,881 um2  closure_first.rst
    fc22763  routed    7.405        +0.201   0        +0.032   0         0     901,514 um2  closure_first.rst
    fc22763  ECO rd. 1 7.187        +0.116   0        +0.032   0         0     901,497 um2  eco_rounds.rst
+   819df38  routed    7.405        +0.093   0        +0.060   0         0     899,438 um2  closure_first.rst
+   cf11c58  fc22763   7.405        +0.201   0        +0.032   0         0     901,514 um2  closure_first.rst
+   cf11c58  ECO rd. 1 7.187        +0.116   0        +0.032   0         0     901,497 um2  eco_rounds.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
+
+The last two rows are the run of record: the eighth build (flow of commit
+fc22763) signed off again with the configuration of commit cf11c58 (SIGNOFF
+PASS, 28 checks), and its first ECO round (SIGNOFF PASS, 29 checks). The
+ninth run (819df38) is a rebuild of the same flow that failed sign-off on
+two items (run record "closure of the first stepping", section 7).

@@ -9,32 +9,42 @@ correlation matrix. Every 32 periods the matrix is read across periods with
 the code-Doppler slip, transformed by a 32-point Doppler FFT and added as
 power into a 128 x 32 noncoherent grid, whose eight strongest cells are
 reported. The block holds 15 SRAM macros and was planned at about 32,000
-logic cells. The synthesized netlist of the frozen RTL has 47,627 cells
-(sixth routed run, `runs/signoff.csv`, figure `synth_cells`), and 45,560
-cells with 727,495 um2 of logic after scan insertion (`make size`, run
-record "register pairing of the RTL check").
+logic cells. The synthesized netlist has 48,018 cells (38,209 logic cells and
+6,011 registers), and the routed block 55,961 placed instances with
+901,514 um2 of cell area (sign-off of the run of record, figures `synth_cells`,
+`logic_cells`, `registers`, `placed_cells` and `cell_area_um2`).
 
 ![routed layout](runs/routed.png)
 
-The picture is the sixth routed database (commit a8eda1e).
+The picture is the second stepping's routed GDS of the run of record.
 
 ## Status
 
-The RTL is **frozen at commit 7af651a**. The block is **not signed off** at
-either stepping.
+The RTL was frozen at commit 7af651a and changed once since, in commit
+fc22763 (fill lanes reset; design description, section 2).
 
-- First stepping (7.405 ns). The latest whole run, `make signoff` from a
-  clean clone of commit a8eda1e, reached a routed, filled GDS and ended
-  SIGNOFF FAIL with 20 checks passed. Its final netlist was broken by the
-  scan restitch, which moved a buffer that also drove functional loads, so
-  equiv, gatesim, power and ir failed. The fault is fixed in commit fb22535
-  and shown fixed on the clock tree database, but the routed database has
-  not been rebuilt. Slack, clocks, electrical and rtl are still open, each
-  with its figure in `signoff/pending`.
-- Second stepping (7.187 ns). The ECO rounds, their change count and the
-  sign-off configuration `signoff/acq_engine_s2.toml` exist and were
-  rehearsed on the fifth database (run record "trial timing ECO round at 7.187 ns"), but the
-  stepping has not been built or signed off.
+- **First stepping, 7.405 ns (135.036 MHz): SIGNOFF PASS.** `signoff run
+  signoff/acq_engine.toml` on the eighth routed database.
+- **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** after one timing ECO
+  round that touched 3 of 55,961 instances (0.01%). `signoff run
+  signoff/acq_engine_s2.toml` on the round's database.
+- **Release 1.0: @REL@**
+
+The run of record is the eighth build (`/var/cache/acq_engine/run8` on the
+build machine):
+
+- its flow stages, synthesis to `make final`, ran in one `make signoff
+  NUM_CORES=8 SIGNOFF_JOBS=8` in a clean clone of commit fc22763, whose flow,
+  hooks and RTL are those of the current commit;
+- `signoff run signoff/acq_engine.toml --record` was run on it again with
+  the configuration of commit cf11c58, whose pending list no longer holds
+  the rows that the first run's checks had passed;
+- `make signoff-second NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` of
+  commit cf11c58 ran the first ECO round on it and signed the round off.
+
+A clean rebuild of the same flow (ninth run, commit 819df38) routed
+differently and missed two sign-off items by under 3% (run record "closure
+of the first stepping", section 7); it is listed under "What is open".
 
 The outline was fixed at RTL freeze and is held by the locked limits.
 
@@ -43,32 +53,56 @@ The outline was fixed at RTL freeze and is held by the locked limits.
 | die | 2478.72 x 1558.62 | 3.863 mm2 |
 | core | 2458.56 x 1538.46 (1.598:1) | 3.782 mm2 |
 
-The targets and the measured figures are given below. Figures of the first
-stepping come from the sixth routed database (commit a8eda1e, run record
-"closure of the first stepping", section 5) unless another run is named.
+Targets against measured figures, from the run of record unless another run
+is named. Slack is the worst over both modes, setup at the slow corner and
+hold at the fast corner.
 
-| target | limit | first stepping | second stepping |
+| target | limit | first stepping (7.405 ns) | second stepping (7.187 ns) |
 |---|---|---|---|
-| `clk_acq` period | 7.405 ns, then 7.187 ns | setup WNS +0.033 ns at 7.405 ns; hold -0.072 ns on 1 scan input (fast) | not built; the fifth database timed at 7.187 ns had WNS -0.255 ns on 9 endpoints |
-| `clk_smp` period | 15.273 ns | met | not built |
-| shift mode, both tester clocks | 40 ns | setup met, hold as above | not built |
-| sequencer link budget | 65% of the period outside | met (sdc, constrained) | not built |
-| snapshot stream budget | 45% of the period outside | met (sdc, constrained) | not built |
-| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | not built |
-| outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 (goals pass) | frozen |
+| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.201 ns | +0.116 ns |
+| hold slack, both modes | 0 | +0.032 ns | +0.032 ns |
+| `clk_smp` period | 15.273 ns | met | met |
+| shift mode, both tester clocks | 40 ns | setup +4.806 ns, hold +0.032 ns | setup +4.806 ns, hold +0.032 ns |
+| sequencer link budget | 65% of the period outside | met (sdc, constrained) | met at 7.187 ns |
+| snapshot stream budget | 45% of the period outside | met (sdc, constrained) | met |
+| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | routing passes |
+| outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 | unchanged (frozen) |
 | cycles per period x butterflies | at most 25,000 | 22,272 x 1 | same RTL |
 | cycles added per block | at most 4,500 | 4,162 | same RTL |
-| testbench on RTL and both netlists | 10 runs pass | RTL passes, final netlist fails (restitch fault) | not built |
-| coverage, lines and branches | 90% | passes | same RTL |
-| mutants | 26 of 30, 14 of 20 | passes | same RTL |
-| DRC, LVS, antennas, routing | clean | clean | not built |
-| static IR drop | 2% per rail | not run (activity run failed) | not built |
-| power at the workload | about 100 mW | not run (activity run failed) | not built |
-| starting utilization | 53% | 52.67% | frozen |
-| register clock skew | 150 ps | 205 ps slow, 237 ps fast, missed | frozen tree |
-| SRAM clock ahead of registers | about 0.9 ns slow, 0.35 ns fast | 1.04 to 1.13 ns slow, 0.56 to 0.66 ns fast | frozen tree |
-| scan shift through every chain | 8 chains | passes on the rebuilt clock tree database | not built |
-| no unknown control output after reset | four-state | passes on the sixth final netlist | not built |
+| testbench on RTL and both netlists | 10 runs pass | pass (gatesim 20 of 20 items) | pass |
+| coverage, lines and branches | 90% | 98.8%, 97.3% | same RTL |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same RTL |
+| RTL against netlist | every register paired | pass (rtl, equiv) | pass (equiv against the first stepping) |
+| DRC, LVS, antennas, routing | clean | clean | clean |
+| static IR drop | 2% per rail | 0.19% | 0.20% |
+| power at the workload | about 100 mW | 79.9 mW | 82.2 mW |
+| SRAM pin slew and load, fanout | kit limits | pass (electrical) | pass |
+| clock-pin slew, typical | 150 ps | pass (clocks) | pass |
+| ECO change budget | at most 4% of instances, no new flop | -- | 3 instances (0.01%), 6,011 flops |
+| starting utilization | 53% | 52.68% | frozen |
+| register clock skew (plan) | 150 ps | 267 ps slow, 277 ps fast, missed | frozen tree |
+| SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.02 to 1.10 ns slow, 0.60 to 0.70 ns fast | frozen tree |
+| scan shift through every chain | 8 chains | 6,011 flops on 8 chains pass | 6,011 flops on 8 chains pass |
+| no unknown control output after reset | four-state | passes | passes |
+| hand-off views | LEF, Liberty at 3 corners, netlists, SPEF, SDC | made, LEF and model checks pass | made, checks pass |
+
+## What is open
+
+Each item is also in `signoff/pending`.
+
+- **Register clock skew** (the plan's target, an own check): 267 ps at the
+  slow corner and 277 ps at the fast corner on the run of record, against
+  150 ps. Three tree structures were tried and recorded; the best reached
+  205 and 237 ps (sixth database, run record "clk_acq tree built on compact
+  taps"). Sign-off's clock checks (port skew, clock-pin slew) pass.
+- **Rebuild margin of the first stepping**: a clean rebuild of the same flow
+  missed clock-pin slew by 3.3 ps on one pin and cell slew by 4 ps on one
+  net, because routing is not reproduced run to run and the flow keeps no
+  margin on either limit. A rebuilt first stepping has to be signed off
+  before it replaces the database of record.
+- The models' output hold is optimistic by up to 0.41 ns (integration
+  notes, section 7.5), and the surviving mutants are listed in the
+  verification plan.
 
 ## Layout of the repository
 
@@ -110,10 +144,15 @@ a stage reruns only when the content of its inputs changes.
 
 rebuilds from a clean checkout to the GDS of the first stepping, including
 the post-route hold stage, runs `signoff run` whole on it and the own checks
-(`make signoff-first`), then the ECO rounds of `eco/` on its sign-off
-parasitics and `signoff run` on `signoff/acq_engine_s2.toml` with the own
-checks of the second stepping (`make signoff-second`). The first stepping
-alone took about 100 minutes to sign-off on 8 cores. `make views` writes the
-hand-off views of both steppings (integration notes, section "Views"), and
-`make routed-picture` draws the routed layout. `SIGNOFF_ARGS=--record` renews
-`runs/signoff.csv`.
+(`make signoff-first`), then the second stepping (`make signoff-second`):
+each ECO round of `eco/` edits on the sign-off parasitics of its start
+database, is routed incrementally and is signed off whole with
+`signoff/acq_engine_s2.toml`; the next round runs only if it did not pass,
+and the own checks of the second stepping and the change count follow. The
+first stepping took about 2 hours to sign-off on 8 cores, and a round with
+its sign-off about 50 minutes. `make views` writes the hand-off views of both
+steppings (integration notes, section "Views"), and `make routed-picture`
+draws the routed layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
+
+`signoff`'s figures, with the commit and run of each, are in
+`runs/runs.rst` and the run records under `runs/`.
