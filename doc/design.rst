@@ -260,5 +260,6 @@ after one lengthened a rerouted net by 4 fF.
 The flow's setup margin of 0.22 ns (section 7) left the eighth routed
 database (commit fc22763) at 7.187 ns with 2 failing endpoints and a WNS of
 -0.017 ns on its sign-off parasitics. The first round took out one surplus
-buffer and resized two cells, and sign-off of the result passed setup and
-hold at 7.187 ns in both modes and at all three corners.
+buffer and resized two cells (3 of 55,961 instances), and the round's
+sign-off with ``signoff/acq_engine_s2.toml`` ended SIGNOFF PASS, with setup
++0.116 ns and hold +0.032 ns at 7.187 ns, so no second round ran.
