@@ -28,7 +28,11 @@ fc22763 (fill lanes reset; design description, section 2).
 - **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** after one timing ECO
   round that touched 3 of 55,961 instances (0.01%). `signoff run
   signoff/acq_engine_s2.toml` on the round's database.
-- **Release 1.0: @REL@**
+- **Release 1.0: commit 432ac47.** `signoff run --release` passed on both
+  configurations on the build of record, with the locked limits compared:
+  SIGNOFF PASS, 30 checks for `acq_engine` and 31 for `acq_engine_s2`
+  (`runs/release_1.0.txt`). The build of record is not one `make signoff`
+  from a clean checkout, as the next paragraph says.
 
 The run of record is the eighth build (`/var/cache/acq_engine/run8` on the
 build machine):
@@ -88,7 +92,8 @@ hold at the fast corner.
 
 ## What is open
 
-Each item is also in `signoff/pending`.
+The first two items are listed in `signoff/pending`; the last is a weakness
+recorded in the documents that it names.
 
 - **Register clock skew** (the plan's target, an own check): 267 ps at the
   slow corner and 277 ps at the fast corner on the run of record, against
