@@ -20,7 +20,9 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 
 # The SRAM pins are still off the tree here; their branch follows the
 # registers' balanced arrival. Wide clock buffers are split first, so that
-# the balance sees the final number of levels.
+# the balance sees the final number of levels. Registers that an SRAM cuts
+# off from their leaf buffer are moved or buffered ahead of both.
+source $::env(CLOCK_REACH_TCL)
 source $::env(CLOCK_FANOUT_TCL)
 source $::env(CLOCK_BALANCE_TCL)
 source $::env(MACRO_CLOCK_TCL)
@@ -40,8 +42,18 @@ estimate_parasitics -placement
 # gate at the end of a long wire stayed legal and slow (an o21ai_1 at 1.73 ns
 # on the worst twiddle-multiplier path). The flow repairs to 0.75 ns; the
 # limit goes with the SDC written for the later stages, not with sign-off's.
+#
+# The function SDC holds scan_en and scan_mode at 0, and repair_design skips
+# a net under case analysis, so their trees kept the placement stage's
+# repair to Liberty's 2.5 ns: a buf_1 of the scan_en tree drove 1.2 mm of
+# wire, and sign-off read 2.443 and 2.511 ns on its loads at the slow corner
+# on the eighth and ninth routed databases, against 2.507. The case is lifted
+# for the slew and capacitance repair and set again for the timing repair.
 set_max_transition 0.75 [current_design]
+set scan_ports [get_ports {scan_en scan_mode}]
+unset_case_analysis $scan_ports
 repair_design_helper
+set_case_analysis 0 $scan_ports
 repair_timing_helper
 detailed_placement
 check_placement -verbose
