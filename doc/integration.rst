@@ -136,8 +136,19 @@ widened to its whole strap before the abstract is written. The writer also
 covers the TopMetal1 straps and the span between them with obstructions,
 although nothing but the straps is drawn on that layer. Obstructions are
 therefore kept on Metal1 to Metal5 only, and the LEF check confirms that
-every TopMetal1 shape in the GDS is a pin. The abstract has no antenna
-values.
+every TopMetal1 shape in the GDS is a pin.
+
+The writer gives the pins no antenna values, so a top's router and antenna
+check would see no gate behind an input and no diffusion on an output. Each
+signal pin therefore gets the sums over the cell pins on its net inside the
+block, taken from the standard cells' LEF: ``ANTENNAGATEAREA`` (under
+``ANTENNAMODEL OXIDE1``) from the gate inputs, and ``ANTENNADIFFAREA`` from
+the drivers and antenna diodes. Every port of the block is buffered, so an
+input carries the gate of one or two buffers (2.90 um2 on ``clk_acq``,
+behind two ``sg13g2_buf_16``) and an output the diffusion of its driver.
+The block's own wires from the pin to those cells are not given: the
+abstract has no partial metal areas, so the top's check counts only its own
+wires against the gate area.
 
 Parasitics are extracted by OpenRCX with the platform's rules, which hold
 one nominal model. Each corner is extracted and modelled in an OpenROAD
@@ -182,7 +193,9 @@ rectangle must be covered by drawn or pin shapes on the same layer in the
 GDS, with a label of the pin's name inside it. Every label in the top cell
 must belong to a pin. Supply pins must be on TopMetal1 and signal pins on
 Metal2 to Metal5, obstructions must lie on exactly Metal1 to Metal5, and the
-size must equal the extent of the GDS.
+size must equal the extent of the GDS. Every signal input must carry an
+``ANTENNAGATEAREA`` and every signal output an ``ANTENNADIFFAREA`` above
+zero; the values themselves are not compared with the netlist.
 
 The model check (``scripts/views_port_timing.tcl`` and
 ``scripts/views_check_model.py``) times each corner twice in the ``func``
@@ -209,10 +222,13 @@ Clock ports, ``scan_en`` and ``scan_mode`` (held by case analysis) and the
 resets (bounded by ``set_max_delay``) are not compared.
 
 Each check was seen to fail on a bad input kept under ``tests/cases``, as
-the table below gives, with the command kept beside each case. Both were
-run on the build5 trial of section 7.4 (logs ``h_views/bad_lef.log`` and
-``h_views/bad_model.log``). The bad model's outputs stay inside the wider
-output limit, so it is the input constraints that reject it.
+the table below gives, with the command kept beside each case. The first
+two were run on the build5 trial of section 7.4 (logs ``h_views/bad_lef.log``
+and ``h_views/bad_model.log``). The bad model's outputs stay inside the wider
+output limit, so it is the input constraints that reject it. The third was
+run against the GDS of the eighth routed database, after the antenna values
+were added. ``views_lef_pin_moved`` predates them, so the check now also
+reports every signal pin of that case as lacking its antenna value.
 
 .. table:: Bad inputs
 
@@ -223,6 +239,9 @@ output limit, so it is the input constraints that reject it.
                                 ``seq_cfg_valid`` on Metal4    nor labelled in the GDS
    ``views_model_driving_cell`` fast model written with        152 of 195 port slacks outside,
                                 ``set_driving_cell``           every input, by 33 to 87 ps
+   ``views_lef_no_antenna``     no antenna values on           2 problems: input without
+                                ``seq_cfg_valid`` and          ``ANTENNAGATEAREA``, output
+                                ``seq_res_valid``              without ``ANTENNADIFFAREA``
    ============================ ============================== ===============================
 
 7.4 Views of the run of record

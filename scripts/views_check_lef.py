@@ -32,9 +32,16 @@ def read_lef(path):
                 macro["size"] = (float(words[1]), float(words[3]))
             elif keyword == "PIN":
                 pin, use, layer = words[1], "SIGNAL", None
-                macro["pins"][pin] = {"use": use, "shapes": []}
+                macro["pins"][pin] = {"use": use, "shapes": [], "direction": None, "antenna": {}}
             elif keyword == "USE" and pin:
                 macro["pins"][pin]["use"] = words[1]
+            elif keyword == "DIRECTION" and pin:
+                macro["pins"][pin]["direction"] = words[1]
+            elif keyword in ("ANTENNAGATEAREA", "ANTENNADIFFAREA") and pin:
+                try:
+                    macro["pins"][pin]["antenna"][keyword] = float(words[1])
+                except (IndexError, ValueError):
+                    sys.exit(f"FAIL {path}:{number}: unreadable {keyword}")
             elif keyword == "OBS":
                 in_obs, layer = True, None
             elif keyword == "LAYER":
@@ -131,6 +138,7 @@ def main():
 
     # ------------------------------------------------------------ pins
     checked = 0
+    antenna_pins = 0
     for name, pin in sorted(macro["pins"].items()):
         if not pin["shapes"]:
             failures.append(f"{name}: no shapes")
@@ -154,6 +162,17 @@ def main():
             if not uncovered.is_empty():
                 failures.append(f"{name}: {layer} {box} not covered in the GDS ({uncovered.area() * dbu * dbu:.3f} um2 missing)")
             checked += 1
+
+        # Antenna values of the cells behind each signal pin: gate area on an
+        # input, diffusion area on an output.
+        if not supply:
+            needed = {"INPUT": "ANTENNAGATEAREA", "OUTPUT": "ANTENNADIFFAREA"}.get(pin["direction"])
+            if needed is None:
+                failures.append(f"{name}: direction {pin['direction']}, expected INPUT or OUTPUT")
+            elif pin["antenna"].get(needed, 0.0) <= 0.0:
+                failures.append(f"{name}: {pin['direction'].lower()} without {needed}")
+            else:
+                antenna_pins += 1
 
         # At least one label of the pin's name on a pin layer, inside the pin.
         placed = False
@@ -191,7 +210,7 @@ def main():
         print(f"FAIL LEF check: {len(failures)} problems in {len(macro['pins'])} pins")
         sys.exit(1)
     print(f"PASS LEF check: {len(macro['pins'])} pins, {checked} shapes covered and labelled in the GDS, "
-          f"obstructions on {', '.join(OBSTRUCTION_LAYERS)}")
+          f"obstructions on {', '.join(OBSTRUCTION_LAYERS)}, antenna values on {antenna_pins} signal pins")
 
 
 if __name__ == "__main__":
