@@ -25,7 +25,6 @@ export PRE_CTS_TCL             = $(FLOW_DIR)/cts_macros_off.tcl
 export POST_CTS_TCL            = $(FLOW_DIR)/cts_post.tcl
 export CLOCK_REACH_TCL         = $(FLOW_DIR)/clock_reach.tcl
 export CLOCK_REACH_UM          = 250
-export CLOCK_REACH_BUFFER      = sg13g2_buf_4
 export CLOCK_FANOUT_TCL        = $(FLOW_DIR)/clock_fanout.tcl
 export CLOCK_FANOUT_MAX        = 8
 export CLOCK_BALANCE_TCL       = $(FLOW_DIR)/clock_balance.tcl

@@ -17,13 +17,24 @@ proc head_input {name} {
   return [expr {[string match *slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
 }
 
-# Head instance -> {register clock pins} of clk_acq, SRAMs left out.
+# Head instance -> {register clock pins} of clk_acq, SRAMs left out. The
+# registers on a copy of clock_reach.tcl are left out too: they arrive later
+# than the rest of their tap (by a long wire one level up, or by a whole
+# buffer where the copy hangs a level down), and a tap judged by them would
+# get too few pads. On the tenth run's placement such a register left the
+# rest of its tap (u_grid, tap 171) the block's earliest, 40 ps ahead of the
+# earliest register without it.
 proc register_groups {} {
   set groups [dict create]
   foreach pin [all_registers -clock clk_acq -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} continue
     set net [[$inst findITerm CLK] getNet]
+    set copied 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match clkreach_* [[$iterm getInst] getName]]} { set copied 1 }
+    }
+    if {$copied} continue
     set head ""
     while {$head eq ""} {
       set driver ""

@@ -17,16 +17,22 @@
 # clock pin cross an SRAM. Each such register moves to the nearest leaf
 # buffer of the same clock domain (the clock port or the same clock gate)
 # that it reaches without crossing an SRAM, within CLOCK_REACH_UM and below
-# CLOCK_FANOUT_MAX loads. The registers left, per leaf net, get a buffer of
-# their own (CLOCK_REACH_BUFFER) at their centre, fed by that net: the long
-# wire then ends on one buffer input, which sign-off's clock-pin limit does
-# not cover, and the registers get a short net. clock_fanout.tcl and
-# clock_balance.tcl run afterwards.
+# CLOCK_FANOUT_MAX loads. The registers left, per leaf net, get a copy of
+# their leaf buffer at their centre, fed by the net that feeds the leaf
+# buffer: they keep the number of buffers to the root, and the long wire
+# moves one level up, where it ends on one buffer input, which sign-off's
+# clock-pin limit does not cover. Where the net above already has
+# CLOCK_FANOUT_MAX loads, the copy hangs on the leaf net instead and adds a
+# level. A first version always added that level: clock_balance.tcl, which
+# evens the taps by their latest register, then took that level for the
+# tap's arrival: the other registers of the u_fft.u_cs0 read-data tap became
+# the block's earliest, 73 ps ahead of the eighth database's, and register
+# skew at the slow corner rose from 0.267 to 0.341 ns (tenth run, commit
+# 46f96cb). clock_fanout.tcl and clock_balance.tcl run afterwards.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set reach     [expr {$::env(CLOCK_REACH_UM) * $dbu}]
 set fanout    $::env(CLOCK_FANOUT_MAX)
-set reach_buf $::env(CLOCK_REACH_BUFFER)
 
 set ::reach_macros {}
 foreach inst [$block getInsts] {
@@ -146,13 +152,20 @@ foreach entry $cut {
   incr moved
 }
 
-# The buffers are made in the database: insert_buffer refuses a one-pin load
+# The copies are made in the database: insert_buffer refuses a one-pin load
 # list once the pins above have moved (EST-0104). The repair's legalisation
 # places them later, and the parasitics are estimated again at the end.
 set buffered 0
-set reach_master [[ord::get_db] findMaster $reach_buf]
+set stacked 0
 dict for {name entries} $left {
   set net [$block findNet $name]
+  set leaf_inst [lindex [lindex $entries 0] 1 0]
+  set master [$leaf_inst getMaster]
+  set feed [[$leaf_inst findITerm A] getNet]
+  set feed_loads 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} { incr feed_loads }
+  }
   set sum_x 0.0
   set sum_y 0.0
   foreach entry $entries {
@@ -161,7 +174,7 @@ dict for {name entries} $left {
     set sum_y [expr {$sum_y + $y}]
   }
   set buffer_name clkreach_$buffered
-  set new [odb::dbInst_create $block $reach_master $buffer_name]
+  set new [odb::dbInst_create $block $master $buffer_name]
   $new setLocation [expr {int($sum_x / [llength $entries])}] [expr {int($sum_y / [llength $entries])}]
   $new setPlacementStatus PLACED
   set new_net [odb::dbNet_create $block ${buffer_name}_clk]
@@ -169,16 +182,23 @@ dict for {name entries} $left {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $new_net setNonDefaultRule [$net getNonDefaultRule]
   }
-  [$new findITerm A] connect $net
+  if {$feed_loads < $fanout} {
+    [$new findITerm A] connect $feed
+    set where "beside [$leaf_inst getName] on [$feed getName]"
+  } else {
+    [$new findITerm A] connect $net
+    set where "behind [$leaf_inst getName], whose input net has $feed_loads loads"
+    incr stacked
+  }
   [$new findITerm X] connect $new_net
   foreach entry $entries {
     set iterm [lindex $entry 0]
     $iterm disconnect
     $iterm connect $new_net
   }
-  utl::info FLW 9076 "clock reach: [llength $entries] registers of $name behind $buffer_name"
+  utl::info FLW 9076 "clock reach: [llength $entries] registers of $name on $buffer_name ([$master getName]) $where"
   incr buffered
 }
 global_connect
 estimate_parasitics -placement
-utl::info FLW 9077 "clock reach: [llength $cut] registers cut off by an SRAM, $moved moved to another leaf, $buffered buffers added"
+utl::info FLW 9077 "clock reach: [llength $cut] registers cut off by an SRAM, $moved moved to another leaf, $buffered leaf copies added ($stacked of them a level down)"
