@@ -14,8 +14,9 @@
 # routed database this session's extraction read those slews and loads 1.10
 # to 1.11 times lower than sign-off's (A_DIN[21] of u_wb2: 0.602 against
 # 0.668 ns; A_DOUT[5] of u_cs0: 62.0 against 69.1 fF). The thresholds below
-# therefore stay 16% under the limits after that factor:
-#   MACRO_ECO_SLEW  input slew at the slow corner, in ns (0.45 x 1.11 = 0.50)
+# therefore stay under the limits after that factor, and the input threshold
+# further still, since one net of a later run read 1.30 times lower (route.mk):
+#   MACRO_ECO_SLEW  input slew at the slow corner, in ns (0.40 x 1.30 = 0.52)
 #   MACRO_ECO_CAP   output load at the slow corner, in fF (50 x 1.11 = 55.5)
 # An input over the slew threshold gets a buffer beside the macro that drives
 # only that macro's pins of the net. An output over the load threshold gets a

@@ -20,8 +20,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT  = 3
 
 # ---------------------------------------------------------------- post-route SRAM pins
 # Thresholds of macro_pin_eco.tcl on the flow's extraction, which reads 1.11
-# times lower than sign-off's on these nets (derivation in the script).
-export MACRO_ECO_SLEW   = 0.45
+# times lower than sign-off's on these nets (derivation in the script). One
+# net read 1.30 times lower: A_DIN[17] of u_tw, driven straight from a
+# register 190 um away, stayed unbuffered at 0.445 ns on the eleventh run
+# and sign-off read 0.575 ns against the SRAM's 0.595. The input threshold is
+# therefore 0.40 ns, which covers a ratio of 1.49.
+export MACRO_ECO_SLEW   = 0.40
 export MACRO_ECO_CAP    = 50
 export MACRO_ECO_BUFFER = sg13g2_buf_4
 export MACRO_ECO_SETUP  = 0.30
