@@ -275,3 +275,92 @@ clean clone of fc22763, and ``signoff run signoff/acq_engine.toml
 commit on that build (run record "timing ECO rounds of the second stepping",
 section 4). The own checks of the eighth database (scan shift, four-state
 reset, clock report, floorplan) are those of its first run.
+
+8 Margin on the rebuild's two misses
+=====================================
+
+Both items that the ninth run missed were traced to a cause in the flow,
+not to the router's randomness.
+
+- **Clock-pin slew.** ``u_fft.u_cs0.rdata[31]`` sits in the strip above the
+  u_cs0 SRAM, while its leaf buffer ``clkbuf_2_2__f_clktap_23`` and the
+  other four registers of that leaf net sit below it. The tree builder runs
+  without obstruction awareness, so nothing kept the cluster on one side.
+  The routed net went round the 785 um wide macro: 180 fF of wire on five
+  pins, 60 ps of slew at the near registers and 154 ps at the far one at
+  the typical corner on sign-off's parasitics. The eighth and ninth
+  databases placed the register alike and routed it 144.5 and 153.3 ps. A
+  scan of both databases found seven registers cut off from their leaf
+  buffer so (both L-shaped paths cross an SRAM): ``u_fft.u_cs0.rdata[17]``,
+  ``[22]``, ``[27]``, ``[31]`` and ``u_grid.word[29]`` to ``[31]``. They
+  were the block's worst clock-pin slews.
+- **Cell slew.** ``fanout21663/A`` and ``ANTENNA_232/A`` are loads of a
+  ``sg13g2_buf_1`` of the ``scan_en`` tree whose net spans 1.2 mm. The
+  function SDC holds ``scan_en`` and ``scan_mode`` at 0, and repair_design
+  skips a net under case analysis, so the repair to 0.75 ns after the tree
+  never saw the two trees: they kept the placement stage's repair to the
+  kit's 2.5 ns. Sign-off times slew in the shift mode too, where the net is
+  live, and read 2.443 ns (eighth) and 2.511 ns (ninth) against 2.507.
+
+The flow changes, at commit 46f96cb:
+
+- ``flow/clock_reach.tcl`` (after the tree, ahead of the fanout split and
+  the tap balance) moves a cut-off register to the nearest leaf buffer of
+  the same clock domain that it reaches without crossing an SRAM, within
+  250 um and under 8 loads, and otherwise gives it a buffer of its own.
+  On the eighth placement: 7 registers cut off, 3 moved, 4 buffered; none
+  cut off after the stage.
+- ``flow/cts_post.tcl`` lifts the case analysis of ``scan_en`` and
+  ``scan_mode`` for the slew and capacitance repair and sets it again for
+  the timing repair. The worst estimated slew of the ``scan_en`` tree at
+  the slow corner after the tree fell from 1.98 to 0.60 ns; the repair
+  found 960 slew violations against 929 and inserted 937 buffers against
+  911.
+
+Two clean clones of 46f96cb ran ``make signoff``: the tenth with
+``NUM_CORES=8``, the eleventh with ``NUM_CORES=6``. Both signed off the first
+stepping.
+
+.. table:: Tenth and eleventh runs, first stepping (7.405 ns)
+
+   ============================ ===================== =====================
+   figure                       tenth (8 threads)     eleventh (6 threads)
+   ============================ ===================== =====================
+   verdict                      SIGNOFF PASS, 28      SIGNOFF PASS, 29
+   setup, slow                  +0.266 ns             +0.195 ns
+   hold, fast                   +0.073 ns             +0.062 ns
+   clock-pin slew, typical      59.8 ps (limit 150)   62.9 ps
+   worst slew, slow             0.540 ns at           0.575 ns at
+                                ``u_tw`` A_DIN[17]    ``u_tw`` A_DIN[17]
+                                (limit 0.595)         (limit 0.595)
+   ``scan_en`` tree, slow       1.164 ns              --
+   placed cells, cell area      56,128, 904,564 um2   55,893, 901,327 um2
+   power, IR drop               80.0 mW, 0.18%        79.8 mW, 0.18%
+   register skew, slow / fast   0.341 / 0.320 ns      --
+   ============================ ===================== =====================
+
+The ``scan_en`` figure is the worst slew on the tree, timed on the tenth
+database with sign-off's slow parasitics (2.451 ns on the eighth). The
+tenth run's record check was not applicable (``--record`` writes the
+record), and the eleventh ran without it. The eleventh was stopped in its
+ECO round to free its cores.
+
+Each fix left a weaker item in sight:
+
+- **SRAM input slew.** ``A_DIN[17]`` of u_tw is driven straight from a
+  register 190 um away. The post-route pin ECO read 0.445 ns on the flow's
+  extraction, just under its 0.45 ns threshold, and sign-off read 0.575 ns:
+  a ratio of 1.30 on this net (cap 51.3 against 67.6 fF), against the 1.11
+  on which the threshold was set. The threshold is 0.40 ns from commit
+  70a1acb.
+- **Register skew.** It rose from 0.267 to 0.341 ns at the slow corner. The
+  earliest registers were now the rest of the u_fft.u_cs0 read-data tap
+  (2.711 ns against 2.784 on the eighth database), and the latest were
+  unchanged (3.052 ns, tap 60). The buffer that clock_reach.tcl gave a
+  cut-off register added a level, and clock_balance.tcl, which judges a tap
+  by its latest register, then padded the tap by that register. From
+  commit b29d71a the register hangs on a copy of its leaf buffer fed by the
+  net one level up (a level down only where that net already has 8 loads,
+  2 of the 4), and the balance leaves such registers out. On the eighth
+  placement the tree stage then gave 2.784 to 3.022 ns at the slow corner,
+  the eighth database's own spread, against 2.711 to 3.022.

@@ -36,10 +36,16 @@ with extracted parasitics.
    819df38  routed    7.405        +0.093   0        +0.060   0         0     899,438 um2  closure_first.rst
    cf11c58  fc22763   7.405        +0.201   0        +0.032   0         0     901,514 um2  closure_first.rst
    cf11c58  ECO rd. 1 7.187        +0.116   0        +0.032   0         0     901,497 um2  eco_rounds.rst
+   46f96cb  routed    7.405        +0.266   0        +0.073   0         0     904,564 um2  closure_first.rst
+   46f96cb  ECO rd. 1 7.187        +0.117   0        +0.073   0         0     904,575 um2  eco_rounds.rst
+   46f96cb  routed    7.405        +0.195   0        +0.062   0         0     901,327 um2  closure_first.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
-The last two rows are the run of record: the eighth build (flow of commit
-fc22763) signed off again with the configuration of commit cf11c58 (SIGNOFF
-PASS, 28 checks), and its first ECO round (SIGNOFF PASS, 29 checks). The
-ninth run (819df38) is a rebuild of the same flow that failed sign-off on
-two items (run record "closure of the first stepping", section 7).
+The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
+again with the configuration of commit cf11c58 (SIGNOFF PASS, 28 checks), and
+its first ECO round (SIGNOFF PASS, 29 checks). The ninth run (819df38) is a
+rebuild of the same flow that failed sign-off on two items (run record
+"closure of the first stepping", section 7). The 46f96cb rows are two clean
+``make signoff`` runs of the flow with margin on those items, the tenth
+(8 threads, both steppings SIGNOFF PASS) and the eleventh (6 threads, first
+stepping SIGNOFF PASS, stopped in its ECO round); section 8 of that record.
