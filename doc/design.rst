@@ -262,4 +262,8 @@ database (commit fc22763) at 7.187 ns with 2 failing endpoints and a WNS of
 -0.017 ns on its sign-off parasitics. The first round took out one surplus
 buffer and resized two cells (3 of 55,961 instances), and the round's
 sign-off with ``signoff/acq_engine_s2.toml`` ended SIGNOFF PASS, with setup
-+0.116 ns and hold +0.032 ns at 7.187 ns, so no second round ran.
++0.116 ns and hold +0.032 ns at 7.187 ns, so no second round ran. On the
+thirteenth routed database (commit 70a1acb, the run of record) the start
+had no failing endpoint at 7.187 ns; the first round sized up 3 cells
+(3 of 55,936 instances) and signed off with setup +0.133 ns and hold
++0.054 ns.

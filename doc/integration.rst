@@ -247,14 +247,16 @@ reports every signal pin of that case as lacking its antenna value.
 7.4 Views of the run of record
 ------------------------------
 
-The views of both steppings were made by ``make views`` from the build of
-record (the eighth routed database and its first ECO round, run record
-"timing ECO rounds of the second stepping", section 4), in about 12 minutes
-on two threads. On both steppings the abstract has 127 pins with 190
-shapes, and the LEF check and the model checks at the three corners passed
-(195 port checks each). An earlier trial on the fifth routed database made
-the second stepping's views from the first stepping's database at 7.187 ns;
-it is superseded.
+The views of both steppings were made by ``make views`` (commit 7ee4e9b, whose
+view scripts equal those of 70a1acb) from the build of record, the thirteenth
+run (run record "closure of the first stepping", section 8, and "timing ECO
+rounds of the second stepping", section 5), in about 12 minutes on two
+threads. On both steppings the abstract has 127 pins with 190 shapes and
+antenna values on the 125 signal pins, and the LEF check and the model
+checks at the three corners passed (195 port checks each). The same target
+passed on the tenth run's build. Earlier views, of the eighth build and of a
+trial on the fifth routed database, had no antenna values and are
+superseded.
 
 The table gives the worst ``func`` slacks of the view sessions, which time
 the block without driving cells, in ns.
@@ -264,14 +266,14 @@ the block without driving cells, in ns.
    ======= ====================== ====================== ======================
    corner  stepping 1 setup (ns)  stepping 2 setup (ns)  hold, both (ns)
    ======= ====================== ====================== ======================
-   slow    +0.201               +0.116               +0.127
-   typical +1.107                +1.030                +0.079
-   fast    +1.557               +1.480               +0.046
+   slow    +0.224                 +0.133                 +0.160
+   typical +1.134                 +1.056                 +0.111
+   fast    +1.551                 +1.474                 +0.071
    ======= ====================== ====================== ======================
 
 The model check notes that output hold is not judged: the model is up to
-0.41 ns (slow), 0.25 ns (typical) and 0.15 ns (fast) optimistic at
-``seq_cfg_ready``.
+0.39 ns (slow, ``seq_cfg_ready``), 0.24 ns (typical, ``seq_cfg_ready``) and
+0.15 ns (fast, ``seq_res_valid``) optimistic.
 
 7.5 Limits
 ----------
@@ -279,7 +281,8 @@ The model check notes that output hold is not judged: the model is up to
 The model has a single clock-to-output table, the latest path, so its
 output hold is optimistic. In the trial it was so by up to 623 ps at the
 slow corner and 255 ps at the fast corner, at ``seq_res_valid``, and on the
-run of record by up to 0.41 ns at ``seq_cfg_ready``. Hold at the
+eighth build by up to 0.41 ns and on the run of record by up to 0.39 ns,
+both at ``seq_cfg_ready``. Hold at the
 block's outputs must therefore be timed in the chip with the netlist and
 SPEF, or with at least that margin. The ``shift`` mode has no model, only its
 SDC. Neither netlist has been run through LVS or equivalence against the

@@ -364,3 +364,35 @@ Each fix left a weaker item in sight:
   2 of the 4), and the balance leaves such registers out. On the eighth
   placement the tree stage then gave 2.784 to 3.022 ns at the slow corner,
   the eighth database's own spread, against 2.711 to 3.022.
+
+The thirteenth run is a clean clone of commit 70a1acb (both changes above)
+taken through ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``.
+A twelfth, of commit b29d71a, was stopped in synthesis when the SRAM threshold
+changed. The thirteenth is the run of record.
+
+.. table:: Thirteenth run, first stepping (7.405 ns)
+
+   ============================ ==========================================
+   figure                       thirteenth (70a1acb)
+   ============================ ==========================================
+   verdict                      SIGNOFF PASS, 28 checks
+   setup, slow                  +0.224 ns (shift +4.743 ns)
+   hold, fast                   +0.054 ns (shift +0.054 ns)
+   clock-pin slew, typical      56.8 ps (limit 150)
+   worst slew, slow             0.427 ns at ``u_wb0`` A_DIN[32]
+                                (limit 0.595)
+   worst load, slow             55.0 fF at ``u_wb3`` A_DOUT[41] (limit 64)
+   placed cells, cell area      55,936, 901,846 um2
+   power, IR drop               80.0 mW, 0.19%
+   register skew, slow / fast   0.260 / 0.277 ns
+   SRAM clock lead, slow / fast 1.01 to 1.10 / 0.60 to 0.69 ns
+   ============================ ==========================================
+
+The tree stage reported the same cut-off registers as on the eighth
+placement (FLW-9077: 7 cut off, 3 moved, 4 leaf copies, 2 of them a level
+down), and the post-route pin ECO buffered 27 SRAM inputs and outputs at
+the lower threshold, against 16 in the tenth run. Scan shift through the 8
+chains, the four-state reset simulation and the floorplan check pass; the
+clock report misses only the register skew, which stays listed in
+``signoff/pending``. The run took 93 minutes from the clone to the first
+stepping's verdict.

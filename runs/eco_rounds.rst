@@ -165,10 +165,10 @@ Views of both steppings were made from this build by ``make views``
 (12 minutes on 2 threads); the LEF check and the model checks at the three
 corners passed on both.
 
-4 Rounds of record
-==================
+4 Rounds of the eighth build
+=============================
 
-The second stepping of record is the first round on the eighth routed
+The second stepping of release 1.0 was the first round on the eighth routed
 database, run by ``make signoff-second NUM_CORES=8 SIGNOFF_JOBS=8
 SIGNOFF_ARGS=--record`` of commit cf11c58 on the eighth build, after that
 build's first stepping had been signed off again with ``--record`` (run
@@ -204,3 +204,46 @@ or outline. Power at the workload, now run at 7.187 ns, is 82.2 mW and the
 static IR drop 0.20%. Scan shift through all 8 chains passes on the round's
 netlist, and so does the four-state reset simulation. The worst slack of the round, +0.116 ns at the slow corner, is the
 hand-off figure of the second stepping.
+
+5 Rounds of record
+==================
+
+The second stepping of record is the first round of the thirteenth run, a
+clean clone of commit 70a1acb taken through ``make signoff NUM_CORES=8
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``, right after its first stepping had
+been signed off (run record "closure of the first stepping", section 8). The
+flow's setup margin of 0.22 ns left that database at 7.187 ns with no failing
+endpoint on its sign-off parasitics (FLW-9201, before: 0 failing in both
+corners), so the round had no chain or surplus buffer to take out and sized
+up 3 cells on paths within its 0.10 ns margin. It added no hold cell and was
+routed with no antenna round in 264 s. Its sign-off ended::
+
+   SIGNOFF PASS acq_engine_s2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+so no second or third round ran.
+
+.. table:: Second stepping of record at 7.187 ns, worst slack in ns by mode and corner
+
+   ============== =========== =========== =========== =========== ======== ======== =========
+   database       func setup  func hold   shift setup shift hold  TNS      failing  touched
+                  slow        fast        slow        fast                 endpts   instances
+   ============== =========== =========== =========== =========== ======== ======== =========
+   start          >= 0        +0.054      --          --          0        0        --
+   round 1        +0.133      +0.054      +4.740      +0.054      0        0        3 (0.01%)
+   ============== =========== =========== =========== =========== ======== ======== =========
+
+The edit session reports a worst slack only below zero, so the start's setup
+is given as not negative; its hold is the first stepping's sign-off at
+7.405 ns. Setup at the typical and fast corners was +1.027 and +1.458 ns in
+the function mode, and hold at the slow and typical corners +0.102 and
++0.074 ns. ``scripts/eco_changes.py`` counted 3 resized, 2 of them moved by
+the legaliser, nothing added or removed, 6,011 flops before and after and
+the 15 macros in place, and ``[frozen]`` found no change in ports, logic,
+clock tree, pins, pin order or outline. Power at the workload is 82.3 mW
+and the static IR drop 0.20%. Scan shift through all 8 chains and the
+four-state reset simulation pass on the round's netlist. The worst slack of
+the round, +0.133 ns at the slow corner, is the hand-off figure of the second
+stepping.
+
+The tenth run (commit 46f96cb) went the same way: one round, 2 cells resized,
+SIGNOFF PASS with setup +0.117 ns and hold +0.073 ns.

@@ -39,6 +39,8 @@ with extracted parasitics.
    46f96cb  routed    7.405        +0.266   0        +0.073   0         0     904,564 um2  closure_first.rst
    46f96cb  ECO rd. 1 7.187        +0.117   0        +0.073   0         0     904,575 um2  eco_rounds.rst
    46f96cb  routed    7.405        +0.195   0        +0.062   0         0     901,327 um2  closure_first.rst
+   70a1acb  routed    7.405        +0.224   0        +0.054   0         0     901,846 um2  closure_first.rst
+   70a1acb  ECO rd. 1 7.187        +0.133   0        +0.054   0         0     901,858 um2  eco_rounds.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -49,3 +51,6 @@ rebuild of the same flow that failed sign-off on two items (run record
 ``make signoff`` runs of the flow with margin on those items, the tenth
 (8 threads, both steppings SIGNOFF PASS) and the eleventh (6 threads, first
 stepping SIGNOFF PASS, stopped in its ECO round); section 8 of that record.
+The last two rows are the run of record, the thirteenth run: one clean
+``make signoff`` of commit 70a1acb, SIGNOFF PASS on both steppings (28 and
+29 checks).

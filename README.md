@@ -10,13 +10,13 @@ the code-Doppler slip, transformed by a 32-point Doppler FFT and added as
 power into a 128 x 32 noncoherent grid, whose eight strongest cells are
 reported. The block holds 15 SRAM macros and was planned at about 32,000
 logic cells. The synthesized netlist has 48,018 cells (38,209 logic cells and
-6,011 registers), and the routed block 55,961 placed instances with
-901,514 um2 of cell area (sign-off of the run of record, figures `synth_cells`,
+6,011 registers), and the routed block 55,936 placed instances with
+901,846 um2 of cell area (sign-off of the run of record, figures `synth_cells`,
 `logic_cells`, `registers`, `placed_cells` and `cell_area_um2`).
 
 ![routed layout](runs/routed.png)
 
-The picture is the second stepping's routed GDS of the run of record.
+The picture is the second stepping's routed GDS of the run of record (thirteenth run).
 
 ## Status
 
@@ -24,31 +24,27 @@ The RTL was frozen at commit 7af651a and changed once since, in commit
 fc22763 (fill lanes reset; design description, section 2).
 
 - **First stepping, 7.405 ns (135.036 MHz): SIGNOFF PASS.** `signoff run
-  signoff/acq_engine.toml` on the eighth routed database.
+  signoff/acq_engine.toml` on the thirteenth routed database.
 - **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** after one timing ECO
-  round that touched 3 of 55,961 instances (0.01%). `signoff run
+  round that touched 3 of 55,936 instances (0.01%). `signoff run
   signoff/acq_engine_s2.toml` on the round's database.
-- **Release 1.0: commit 432ac47.** `signoff run --release` passed on both
-  configurations on the build of record, with the locked limits compared:
-  SIGNOFF PASS, 30 checks for `acq_engine` and 31 for `acq_engine_s2`
-  (`runs/release_1.0.txt`). The build of record is not one `make signoff`
-  from a clean checkout, as the next paragraph says.
+- **Release 1.1: commit RELEASE_COMMIT, tag v1.1.** The run of record is one
+  `make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean
+  clone of commit 70a1acb (the thirteenth run), which built both steppings
+  from the RTL, the ECO included, and signed both off. `signoff run --release`
+  then passed on both configurations on that build, with the locked limits
+  compared: RELEASE_FIGURES (`runs/release_1.1.txt`). Commits after 70a1acb
+  change only documents, run records and `runs/signoff.csv`.
+- Release 1.0 (commit 432ac47, tag v1.0) was signed off on the eighth build,
+  which was not one clean `make signoff`; it is superseded.
 
-The run of record is the eighth build (`/var/cache/acq_engine/run8` on the
-build machine):
-
-- its flow stages, synthesis to `make final`, ran in one `make signoff
-  NUM_CORES=8 SIGNOFF_JOBS=8` in a clean clone of commit fc22763, whose flow,
-  hooks and RTL are those of the current commit;
-- `signoff run signoff/acq_engine.toml --record` was run on it again with
-  the configuration of commit cf11c58, whose pending list no longer holds
-  the rows that the first run's checks had passed;
-- `make signoff-second NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` of
-  commit cf11c58 ran the first ECO round on it and signed the round off.
-
-A clean rebuild of the same flow (ninth run, commit 819df38) routed
-differently and missed two sign-off items by under 3% (run record "closure
-of the first stepping", section 7); it is listed under "What is open".
+A rebuild of the eighth database's flow (ninth run) had missed clock-pin
+slew and cell slew by under 3%. Both causes were found and given margin in
+the flow (run record "closure of the first stepping", section 8): a register
+cut off from its leaf clock buffer by an SRAM, and the scan-enable tree left
+out of the slew repair by its case analysis. Three clean runs of the new flow
+(tenth, eleventh, thirteenth) signed off the first stepping, and the tenth
+and thirteenth both steppings.
 
 The outline was fixed at RTL freeze and is held by the locked limits.
 
@@ -63,10 +59,10 @@ hold at the fast corner.
 
 | target | limit | first stepping (7.405 ns) | second stepping (7.187 ns) |
 |---|---|---|---|
-| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.201 ns | +0.116 ns |
-| hold slack, both modes | 0 | +0.032 ns | +0.032 ns |
+| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.224 ns | +0.133 ns |
+| hold slack, both modes | 0 | +0.054 ns | +0.054 ns |
 | `clk_smp` period | 15.273 ns | met | met |
-| shift mode, both tester clocks | 40 ns | setup +4.806 ns, hold +0.032 ns | setup +4.806 ns, hold +0.032 ns |
+| shift mode, both tester clocks | 40 ns | setup +4.743 ns, hold +0.054 ns | setup +4.740 ns, hold +0.054 ns |
 | sequencer link budget | 65% of the period outside | met (sdc, constrained) | met at 7.187 ns |
 | snapshot stream budget | 45% of the period outside | met (sdc, constrained) | met |
 | signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | routing passes |
@@ -79,33 +75,30 @@ hold at the fast corner.
 | RTL against netlist | every register paired | pass (rtl, equiv) | pass (equiv against the first stepping) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | static IR drop | 2% per rail | 0.19% | 0.20% |
-| power at the workload | about 100 mW | 79.9 mW | 82.2 mW |
-| SRAM pin slew and load, fanout | kit limits | pass (electrical) | pass |
-| clock-pin slew, typical | 150 ps | pass (clocks) | pass |
+| power at the workload | about 100 mW | 80.0 mW | 82.3 mW |
+| SRAM pin slew and load, fanout | kit limits | pass (electrical; worst 0.427 of 0.595 ns, 55.0 of 64 fF) | pass |
+| clock-pin slew, typical | 150 ps | 56.8 ps (clocks) | 56.8 ps |
 | ECO change budget | at most 4% of instances, no new flop | -- | 3 instances (0.01%), 6,011 flops |
 | starting utilization | 53% | 52.68% | frozen |
-| register clock skew (plan) | 150 ps | 267 ps slow, 277 ps fast, missed | frozen tree |
-| SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.02 to 1.10 ns slow, 0.60 to 0.70 ns fast | frozen tree |
+| register clock skew (plan) | 150 ps | 260 ps slow, 277 ps fast, missed | frozen tree |
+| SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.01 to 1.10 ns slow, 0.60 to 0.69 ns fast | frozen tree |
 | scan shift through every chain | 8 chains | 6,011 flops on 8 chains pass | 6,011 flops on 8 chains pass |
 | no unknown control output after reset | four-state | passes | passes |
-| hand-off views | LEF, Liberty at 3 corners, netlists, SPEF, SDC | made, LEF and model checks pass | made, checks pass |
+| hand-off views | LEF with antenna values, Liberty at 3 corners, netlists, SPEF, SDC | made, LEF and model checks pass | made, checks pass |
 
 ## What is open
 
-The first two items are listed in `signoff/pending`; the last is a weakness
+The first item is listed in `signoff/pending`; the second is a weakness
 recorded in the documents that it names.
 
-- **Register clock skew** (the plan's target, an own check): 267 ps at the
+- **Register clock skew** (the plan's target, an own check): 260 ps at the
   slow corner and 277 ps at the fast corner on the run of record, against
   150 ps. Three tree structures were tried and recorded; the best reached
   205 and 237 ps (sixth database, run record "clk_acq tree built on compact
-  taps"). Sign-off's clock checks (port skew, clock-pin slew) pass.
-- **Rebuild margin of the first stepping**: a clean rebuild of the same flow
-  missed clock-pin slew by 3.3 ps on one pin and cell slew by 4 ps on one
-  net, because routing is not reproduced run to run and the flow keeps no
-  margin on either limit. A rebuilt first stepping has to be signed off
-  before it replaces the database of record.
-- The models' output hold is optimistic by up to 0.41 ns (integration
+  taps"). The spread is between taps, which the tap balance evens only to
+  about 0.12 ns at the slow corner before repair and legalisation. Sign-off's
+  clock checks (port skew, clock-pin slew) pass.
+- The models' output hold is optimistic by up to 0.39 ns (integration
   notes, section 7.5), and the surviving mutants are listed in the
   verification plan.
 
@@ -154,8 +147,8 @@ each ECO round of `eco/` edits on the sign-off parasitics of its start
 database, is routed incrementally and is signed off whole with
 `signoff/acq_engine_s2.toml`; the next round runs only if it did not pass,
 and the own checks of the second stepping and the change count follow. The
-first stepping took about 2 hours to sign-off on 8 cores, and a round with
-its sign-off about 50 minutes. `make views` writes the hand-off views of both
+first stepping took 93 minutes to its verdict on 8 cores in the run of
+record, and the round with its sign-off about 40 minutes. `make views` writes the hand-off views of both
 steppings (integration notes, section "Views"), and `make routed-picture`
 draws the routed layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
