@@ -28,13 +28,16 @@ fc22763 (fill lanes reset; design description, section 2).
 - **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** after one timing ECO
   round that touched 3 of 55,936 instances (0.01%). `signoff run
   signoff/acq_engine_s2.toml` on the round's database.
-- **Release 1.1: commit RELEASE_COMMIT, tag v1.1.** The run of record is one
+- **Release 1.1: commit 76fd6a8, tag v1.1.** The run of record is one
   `make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean
   clone of commit 70a1acb (the thirteenth run), which built both steppings
   from the RTL, the ECO included, and signed both off. `signoff run --release`
   then passed on both configurations on that build, with the locked limits
-  compared: RELEASE_FIGURES (`runs/release_1.1.txt`). Commits after 70a1acb
-  change only documents, run records and `runs/signoff.csv`.
+  compared: SIGNOFF PASS, 30 checks for `acq_engine` and 31 for `acq_engine_s2`
+  (`runs/release_1.1.txt`). Commits after 70a1acb
+  change only documents, run records, `runs/signoff.csv` and
+  `signoff/pending`. `make signoff` itself ended with status 2, because the
+  own clock report misses the register skew, the one open item below.
 - Release 1.0 (commit 432ac47, tag v1.0) was signed off on the eighth build,
   which was not one clean `make signoff`; it is superseded.
 
@@ -42,9 +45,9 @@ A rebuild of the eighth database's flow (ninth run) had missed clock-pin
 slew and cell slew by under 3%. Both causes were found and given margin in
 the flow (run record "closure of the first stepping", section 8): a register
 cut off from its leaf clock buffer by an SRAM, and the scan-enable tree left
-out of the slew repair by its case analysis. Three clean runs of the new flow
-(tenth, eleventh, thirteenth) signed off the first stepping, and the tenth
-and thirteenth both steppings.
+out of the slew repair by its case analysis. Three clean runs with these
+fixes (tenth and eleventh of commit 46f96cb, thirteenth of 70a1acb) signed
+off the first stepping, and the tenth and thirteenth both steppings.
 
 The outline was fixed at RTL freeze and is held by the locked limits.
 
