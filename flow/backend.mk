@@ -10,7 +10,8 @@
 # to 1 mm, which gave 0.9 ns of register skew at the slow corner.
 # clock_taps.tcl cuts wide domains into taps and appends -clk_nets to
 # CTS_ARGS (run record "clk_acq tree built on compact taps", section 4).
-export CTS_CLUSTER_SIZE        = 8
+# Leaves keep one free load each for a metal-only change (CLOCK_LEAF_MAX).
+export CTS_CLUSTER_SIZE        = 7
 export CTS_BUF_DISTANCE        = 300
 export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
                                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
@@ -27,6 +28,7 @@ export CLOCK_REACH_TCL         = $(FLOW_DIR)/clock_reach.tcl
 export CLOCK_REACH_UM          = 250
 export CLOCK_FANOUT_TCL        = $(FLOW_DIR)/clock_fanout.tcl
 export CLOCK_FANOUT_MAX        = 8
+export CLOCK_LEAF_MAX          = 7
 export CLOCK_BALANCE_TCL       = $(FLOW_DIR)/clock_balance.tcl
 export CLOCK_BALANCE_PAD       = sg13g2_buf_4
 export CLOCK_BALANCE_TOLERANCE = 0.02

@@ -12,6 +12,7 @@
 # of the same cell at its centre. clock_balance.tcl runs afterwards and evens
 # the extra level out across the taps.
 set fanout_max $::env(CLOCK_FANOUT_MAX)
+set leaf_max   $::env(CLOCK_LEAF_MAX)
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 
@@ -44,23 +45,27 @@ foreach inst [$block getInsts] {
   set net [$out getNet]
   if {$net eq "NULL"} continue
   set loads {}
+  set limit $fanout_max
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+    set load [$iterm getInst]
+    set box [$load getBBox]
+    lappend loads [list "[$load getName]/[[$iterm getMTerm] getName]" \
                      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    # A net that clocks registers is a leaf and keeps one load free.
+    if {[$load findITerm SCD] ne "NULL"} { set limit $leaf_max }
   }
-  if {[llength $loads] > $fanout_max} {
-    lappend wide [list $inst $net $loads]
+  if {[llength $loads] > $limit} {
+    lappend wide [list $inst $net $loads $limit]
   }
 }
 
 set added 0
 foreach entry $wide {
-  lassign $entry inst net loads
+  lassign $entry inst net loads limit
   set cell [[$inst getMaster] getName]
-  foreach group [split_loads $loads $fanout_max] {
+  foreach group [split_loads $loads $limit] {
     set pins {}
     set sum_x 0.0
     set sum_y 0.0

@@ -33,6 +33,7 @@ set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set reach     [expr {$::env(CLOCK_REACH_UM) * $dbu}]
 set fanout    $::env(CLOCK_FANOUT_MAX)
+set leaf_max  $::env(CLOCK_LEAF_MAX)
 
 set ::reach_macros {}
 foreach inst [$block getInsts] {
@@ -131,7 +132,7 @@ foreach entry $cut {
   foreach other $leaves {
     lassign $other other_inst other_net ox oy other_domain
     if {$other_inst eq $inst || $other_domain ne $domain} continue
-    if {[dict get $loads [$other_inst getName]] >= $fanout} continue
+    if {[dict get $loads [$other_inst getName]] >= $leaf_max} continue
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     if {$distance > $best_distance || [reach_cut $ox $oy $x $y]} continue
     set best $other

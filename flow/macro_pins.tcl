@@ -141,9 +141,20 @@ foreach macro $macros {
   }
 }
 
-# Old ties go once nothing else hangs on them.
+# Old ties go once nothing else hangs on them. They are taken in the order
+# of their names: a list of odb handles sorts by memory address, which
+# changes from run to run, and the order of removal sets the ids that later
+# cells reuse. Sorted by handle, two clean runs of one commit at 8 threads
+# wrote the same cells and nets here but in another order, the tree builder
+# then took its nets in another order, and from global route on the layouts
+# differed (run record "repeatability of clean runs").
+set old_tie_names [dict create]
+foreach inst $old_ties {
+  dict set old_tie_names [$inst getName] 1
+}
 set removed 0
-foreach inst [lsort -unique $old_ties] {
+foreach name [lsort [dict keys $old_tie_names]] {
+  set inst [$block findInst $name]
   set used 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

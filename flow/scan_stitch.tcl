@@ -39,6 +39,8 @@ set acq_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
   set name [$inst getName]
+  # Spare flops have a tied clock and join a chain only in a metal change.
+  if {[string match spare_* $name]} continue
   if {![dict exists $domain $name]} {
     utl::error FLW 9020 "scan flop $name is clocked by neither clk_acq nor clk_smp"
   }

@@ -387,7 +387,9 @@ def check_scan(parts, sections, chains_report, failures):
                 elif re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)", cell) and pin == "A":
                     todo.append(net_of(inst, "X") or net_of(inst, "Y"))
 
-    flops = [n for n, p in parts.items() if p[0].startswith("sg13g2_sdf")]
+    # Spare flops (spare_*) have their clock pin tied and belong to no chain
+    # until a metal change takes one over, so they are left out by name.
+    flops = [n for n, p in parts.items() if p[0].startswith("sg13g2_sdf") and not unescape(n).startswith("spare_")]
     plain = [n for n, p in parts.items() if re.match(r"sg13g2_dfrbp", p[0])]
     failures.check(not plain, "scan: %d flops have no scan twin (%s)" % (len(plain), ", ".join(unescape(n) for n in plain[:3])))
     failures.check(flops, "scan: no scan flops")

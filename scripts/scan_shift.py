@@ -249,7 +249,13 @@ def main():
         netlist = work / (netlist.stem + ".v")
 
     cells, loads, drivers = read_netlist(netlist)
-    scan_flops = {name for name, (kind, pins) in cells.items() if "SCD" in pins and "CLK" in pins}
+    # Spare flops (spare_*) have their clock pin tied and stay off the chains,
+    # so they are left out by name. One that a metal change has stitched in is
+    # traced and shifted like any other flop of its chain.
+    spare_flops = {name for name, (kind, pins) in cells.items()
+                   if "SCD" in pins and name.lstrip("\\").startswith("spare_")}
+    scan_flops = {name for name, (kind, pins) in cells.items()
+                  if "SCD" in pins and "CLK" in pins} - spare_flops
     plain_flops = [name for name, (kind, pins) in cells.items()
                    if re.match(r"sg13g2_dfr", kind) and "SCD" not in pins]
     failures = []
@@ -276,13 +282,15 @@ def main():
                 continue
             chain, domain, length = int(found[1]), found[2], int(found[3])
             flops, _, domains = chains[chain] if chain < CHAINS else ([], 0, [])
-            if (length, [domain]) != (len(flops), domains):
-                failures.append(f"chain {chain} holds {len(flops)} flops on {'/'.join(domains) or '-'}, "
+            stitched = [name for name in flops if name not in spare_flops]
+            if (length, [domain]) != (len(stitched), domains):
+                failures.append(f"chain {chain} holds {len(stitched)} stitched flops on {'/'.join(domains) or '-'}, "
                                 f"the stitching report {length} on {domain}")
 
     on_chain = {name for flops, *_ in chains for name in flops}
     off_chain = sorted(scan_flops - on_chain)
-    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chain)}, plain flops: {len(plain_flops)}")
+    print(f"scan flops: {len(scan_flops)}, on chains: {len(on_chain)}, plain flops: {len(plain_flops)}, "
+          f"spare flops: {len(spare_flops)} ({len(spare_flops & on_chain)} on chains)")
     if off_chain:
         failures.append(f"{len(off_chain)} scan flops on no chain, first {', '.join(off_chain[:5])}")
 

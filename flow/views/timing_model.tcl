@@ -46,6 +46,88 @@ puts "corner $corner, clk_acq at $::env(VIEW_PERIOD) ns, func mode without drivi
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# ---------------------------------------------------------------- model
+# ---------------------------------------------------------------- late model
 file mkdir $view_dir/lib
-write_timing_model -library_name acq_engine_$corner -cell_name acq_engine $view_dir/lib/acq_engine_$corner.lib
+set late_lib  $view_dir/lib/acq_engine_$corner.lib
+set early_lib $view_dir/lib/acq_engine_${corner}_min.lib
+write_timing_model -library_name acq_engine_$corner -cell_name acq_engine $late_lib
+
+# ---------------------------------------------------------------- early model
+# write_timing_model gives each output one clock-to-output table, that of the
+# latest path, so a top would time hold against the late arrival. The early
+# model is a copy of the late one whose clock-to-output tables hold the
+# block's earliest arrival, measured here at every load of the table axis.
+# A load on the axis is the model pin's capacitance plus the port's external
+# load, which is what OpenSTA sums at the model's output.
+set file [open $late_lib]
+set late_text [read $file]
+close $file
+
+set outputs [dict create]
+set timing_type ""
+foreach line [split $late_text \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set timing_type ""
+  }
+  regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_cap
+  regexp {^\s*related_pin : "([^"]+)";} $line -> related
+  regexp {^\s*timing_type : (\S+);} $line -> timing_type
+  if {$timing_type eq "rising_edge" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis]} {
+    dict set outputs $pin [dict create cap $pin_cap clock $related axis [split [string map {" " ""} $axis] ,]]
+  }
+}
+if {![dict size $outputs]} {
+  utl::error FLW 9140 "early model: no clock-to-output table in $late_lib"
+}
+
+# The writer times with the derates and port loads of the SDC set aside.
+unset_timing_derate
+set points [llength [dict get [lindex [dict values $outputs] 0] axis]]
+for {set point 0} {$point < $points} {incr point} {
+  dict for {pin values} $outputs {
+    set load [expr {[lindex [dict get $values axis] $point] - [dict get $values cap]}]
+    set_load [expr {max($load, 0.0)}] [get_ports $pin]
+  }
+  update_timing
+
+  dict for {pin values} $outputs {
+    set port [get_ports $pin]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach rf {rise fall} {
+      set earliest ""
+      set paths [$vertex path_iterator $rf min]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock] || $clock ne [dict get $values clock]} continue
+        set arrival [expr {[$path arrival] * 1e9}]
+        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+      }
+      $paths finish
+      if {$earliest eq ""} {
+        utl::error FLW 9141 "early model: no early path from [dict get $values clock] to $pin"
+      }
+      dict lappend early($pin) cell_$rf [format %.5f $earliest]
+      dict lappend early($pin) ${rf}_transition [format %.5f [get_property $port slew_min_$rf]]
+    }
+  }
+}
+
+set pin ""
+set timing_type ""
+set table ""
+set early_text {}
+foreach line [split $late_text \n] {
+  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+  regexp {^\s*timing_type : (\S+);} $line -> timing_type
+  regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+  if {[regexp {^library \(} $line]} {
+    set line "library (acq_engine_${corner}_min) \{"
+  } elseif {$timing_type eq "rising_edge" && [dict exists $outputs $pin] && [regexp {^(\s*)values\(} $line -> indent]} {
+    set line "${indent}values(\"[join [dict get $early($pin) $table] ,]\");"
+  }
+  lappend early_text $line
+}
+set file [open $early_lib w]
+puts -nonewline $file [join $early_text \n]
+close $file
+puts "early model: [dict size $outputs] clock-to-output tables at $points loads"
