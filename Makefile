@@ -233,6 +233,7 @@ own-checks: final
 	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(FINAL_ODB) && \
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(FINAL_ODB) || status=1; \
 	$(CHECK_FLOORPLAN) || status=1; \
 	exit $$status
 
@@ -245,6 +246,7 @@ own-checks-second:
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second && \
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(BUILD)/checks_second/stitched.v CHECKS_DIR=$(BUILD)/checks_second || status=1; \
+	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -253,6 +255,7 @@ own-checks-second:
 
 ci:
 	$(PYTHON) model/test_model.py
+	$(MAKE) --no-print-directory spare-report-test
 	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/acq_engine.toml --early $(RESULTS)/3_place.odb

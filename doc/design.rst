@@ -166,6 +166,64 @@ outline below, with the core on the 0.48 um site and 3.78 um row grid.
 Later RTL changes need a reason from a report, a review or a failing test,
 and are listed in the run records with that reason.
 
+4.5 Spare cells
+---------------
+
+The base carries spare cells for metal-only changes. A full cluster holds
+two scan flops with reset (``sg13g2_sdfrbpq_1``), two each of NAND2, NOR2
+and inverter, and one each of AOI21, OAI21, MUX2, XOR2 and ``sg13g2_buf_4``.
+Its 32 inputs are tied by four tie cells of at most eight loads each
+(Liberty's fanout limit), three tie-low and one tie-high, so a full cluster
+is 17 cells and 268.6 um2, about 71 um of row. A gate-only cluster has the
+gates and three tie cells, 14 cells and 141.5 um2. Flops have D, SCD, SCE,
+CLK and RESET_B low, so they stay in reset and out of the clock tree, and
+every gate's output is static. Outputs are open.
+
+The reach to the nearest full cluster is 150 um of Manhattan distance in
+the ingress and the block-phase-and-link zones, which hold the control,
+grid, peak and packet logic, and 250 um in the FFT datapath and in the
+strips of the macro columns outside the channels. The clusters are planned
+10 um inside these reaches, because legalisation spreads a cluster over its
+71 um of row and repair buffers arrive after the plan. Each logic zone gets
+a lattice of sites over its whole height, in columns with every other one
+shifted by half a row pitch, and the lattice with the fewest sites whose
+worst point of the zone lies within reach is taken. The macro columns get
+sites one at a time, each where it brings the most placed cells and free
+row points into reach. Every channel under an upright macro gets a
+gate-only cluster at its middle. The zones and sites follow from the macro
+placement and the global placement, as the table below gives them for the
+outline at RTL freeze.
+
+.. table:: Spare clusters by zone
+
+   ======================= ====== ======= ========= ======== =======
+   zone                    width  reach   plan      clusters cells
+                           (um)   (um)    reach (um)
+   ======================= ====== ======= ========= ======== =======
+   ingress                 116    150     140       10       170
+   FFT and matrix columns  805    250     240       23       391
+   FFT datapath            369    250     240       12       204
+   block phase and link    364    150     140       30       510
+   macro channels          --     --      --        8        112
+   total                   --     --      --        83       1,387
+   ======================= ====== ======= ========= ======== =======
+
+The 1,387 cells are about 2.4% of the routed instances and 21,300 um2, or
+0.6% of the core. That is more than a first estimate of 850 cells, which
+left out the tie cells and planned on the reach itself. Spare gates and tie
+cells are ``dont_touch``. Spare flops are not, because a ``dont_touch``
+flop stops the tree builder, and their tied clock pins keep them out of the
+tree. Scan stitching and the scan checks leave every ``spare_*`` flop out
+by name.
+
+A metal-only change must also find a free load on the nets that it joins.
+The tree builder clusters leaves to 7 sinks and the clock fanout split holds
+every net that clocks a register to 7 loads, one under the kit's limit, so
+each leaf of ``clk_acq`` keeps a free load. The reset tree of ``clk_acq``
+is buffered to the limit of 8, and the spare report checks that a reset
+net with a free load lies within reach of every full cluster that has a
+register within reach.
+
 5 Power grid
 ============
 

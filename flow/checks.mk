@@ -9,7 +9,7 @@ SCAN_DESIGN   ?= $(RESULTS)/3_place.odb
 SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
 CLOCK_ODB     ?= $(RESULTS)/4_cts.odb
 
-.PHONY: xprop scan-shift clock-report stitched-netlist power-sources
+.PHONY: xprop scan-shift clock-report stitched-netlist power-sources spare-report spare-report-test
 
 NETLIST_ODB ?= $(RESULTS)/3_place.odb
 POWER_ODB   ?= $(RESULTS)/6_final.odb
@@ -41,3 +41,21 @@ clock-report:
 	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    $(OPENROAD) -log $(CHECKS_DIR)/clock/$$corner.log scripts/clock_report.tcl || failed=1; \
 	done; exit $$failed
+
+# Spares by kind, their reach per zone and the free clock and reset loads
+SPARE_ODB ?= $(RESULTS)/6_final.odb
+SPARE_DIR ?= $(CHECKS_DIR)/spare
+
+spare-report:
+	mkdir -p $(SPARE_DIR)
+	SPARE_ODB=$(SPARE_ODB) SPARE_DUMP=$(SPARE_DIR)/spares.dump MACRO_HALO_UM=10 \
+	  $(OPENROAD) -log $(SPARE_DIR)/dump.log scripts/spare_dump.tcl
+	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spares.dump --places $(SPARE_DIR)/places.tsv \
+	  > $(SPARE_DIR)/report.txt; status=$$?; cat $(SPARE_DIR)/report.txt; exit $$status
+
+# The report must fail on each bad case
+spare-report-test:
+	for case in tests/cases/spare_*; do \
+	  if $(PYTHON) scripts/spare_report.py $$case/spares.dump > /dev/null; then \
+	    echo "spare-report-test: $$case passed"; exit 1; fi; done; \
+	echo "spare-report-test: every bad case failed"

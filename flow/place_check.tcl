@@ -23,12 +23,36 @@ set dbu   [$block getDbUnitsPerMicron]
 set failures {}
 
 # ---------------------------------------------------------------- constraints
+# Spare flops have their clock pin tied low, so check_setup lists them as
+# unclocked. Those pins are left out by name, and any other finding fails.
 check_setup -verbose > $reports/check_setup_$mode.rpt
 set stream [open $reports/check_setup_$mode.rpt]
-set found [string trim [read $stream]]
+set found {}
+set spare_clocks 0
+set heading ""
+set listed {}
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {[regexp {^\s+spare_\S+/CLK$} $line] && [string match "*unclocked*" $heading]} {
+    incr spare_clocks
+    continue
+  }
+  if {![string match " *" $line]} {
+    if {$heading ne "" && ([llength $listed] || ![string match "*unclocked*" $heading])} {
+      lappend found $heading {*}$listed
+    }
+    set heading $line
+    set listed {}
+  } else {
+    lappend listed $line
+  }
+}
+if {$heading ne "" && ([llength $listed] || ![string match "*unclocked*" $heading])} {
+  lappend found $heading {*}$listed
+}
 close $stream
-if {$found ne ""} {
-  lappend failures "check_setup in $mode:\n$found"
+utl::info FLW 9043 "$spare_clocks spare flop clock pins left out of check_setup"
+if {[llength $found]} {
+  lappend failures "check_setup in $mode:\n[join $found \n]"
 }
 
 # ---------------------------------------------------------------- macros

@@ -98,6 +98,15 @@ proc spare_cluster {prefix x y cells ties} {
     $net setDoNotTouch 1
   }
 
+  # Global connection skips dont_touch cells, so the supplies are joined here.
+  foreach {role master_name} $members {
+    foreach iterm [[$block findInst ${prefix}_$role] getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type eq "POWER"} { $iterm connect [$block findNet VDD] }
+      if {$type eq "GROUND"} { $iterm connect [$block findNet VSS] }
+    }
+  }
+
   # A dont_touch flop stops the tree builder (ODB-0370), so flops stay free.
   foreach {role master_name} $members {
     if {$master_name ne "sg13g2_sdfrbpq_1"} {

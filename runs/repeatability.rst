@@ -1,0 +1,89 @@
+=========================================
+Run Record: Repeatability of Clean Runs
+=========================================
+
+.. ============================================================================
+.. repeatability.rst
+.. First stage that differed between clean runs
+.. ============================================================================
+
+1 Symptom
+=========
+
+A clean ``make signoff`` of commit de04803 on another machine (8 threads)
+signed off both steppings, but not with the figures of the run of record
+(thirteenth run, commit 70a1acb, 8 threads). The table below gives the
+figures that moved.
+
+.. table:: Figures of two clean runs of one flow
+
+   ================================= ================== ==================
+   figure                            thirteenth run     other machine
+   ================================= ================== ==================
+   first stepping setup slack        +0.224 ns          +0.198 ns
+   first stepping hold slack         +0.054 ns          +0.058 ns
+   cell area                         901,846 um2        903,980 um2
+   register skew, slow / fast        0.260 / 0.277 ns   0.246 / 0.277 ns
+   second stepping setup slack       +0.133 ns          +0.177 ns
+   second stepping cells resized     3                  2
+   ================================= ================== ==================
+
+2 First stage that differs
+==========================
+
+Each stage's database of two clean runs of one flow was compared on this
+machine: the file itself, a sorted dump of every instance (name, master,
+location, orientation, status) and of every net's pins, and a dump in
+database order with the object ids. The eighth and ninth runs (commits
+fc22763 and 819df38, whose flows differ only after routing) and the tenth
+and thirteenth runs (commits 46f96cb and 70a1acb, which differ from the
+clock tree on) were both taken at 8 threads.
+
+.. table:: Stage outputs of the eighth and ninth runs
+
+   =========================== ========= ============ ===============
+   stage output                file      sorted dump  database order
+   =========================== ========= ============ ===============
+   1_synth to 3_4_place_resized equal    equal        equal
+   3_5_place_dp                differs   equal        differs
+   4_1_cts, 4_cts              differs   differs      differs
+   5_1_grt and later           differs   differs      differs
+   =========================== ========= ============ ===============
+
+Detailed placement wrote the same cells, places and nets, but 2,852 lines of
+the ordered dump differ, starting with the SRAM pin buffers: for example
+``u_corner_turn.u_cm1.u_macro_din22848`` has id 48050 in one run and another
+id in the other. From the tree stage on, the tree builder took its tap nets
+in another order (``CTS-0095`` lists ``clktap_107_clk`` first in one log and
+``clktap_64_clk`` in the other), so its dummy loads were numbered
+differently (1,014 nets and 2,290 instance lines of the sorted dump), and
+from global route on the layouts differ in placement as well. The tenth and
+thirteenth runs show the same first difference at ``3_5_place_dp``.
+
+3 Cause and fix
+===============
+
+The hook that replaces the SRAM tie cells after detailed placement removed
+the old ties in the order of ``lsort -unique`` over their odb handles. A
+handle is printed with its memory address, which changes from run to run,
+so the ties were destroyed in another order, and the database reused their
+ids for the following cells in that order. The order of ids then steered
+the tree builder. The ties are now removed in the order of their names
+(commit baabb45). No other hook sorts or keys a dictionary by handle.
+
+Two runs of the fixed flow from the thirteenth run's floorplan, both at
+6 threads, then wrote identical files for ``3_5_place_dp``, ``3_place``,
+``4_1_cts`` and ``4_cts``. Their ``5_1_grt`` files still differ in bytes,
+but their DEF, route guides, gcell usage and object ids are identical, and
+a global route of the thirteenth run's tree at 3 threads wrote the same DEF
+as the one at 8 threads. The tree stage was also run four times on one
+input, twice with address randomisation switched off, and gave one file.
+
+4 Open
+======
+
+Detailed routing and the later stages were not compared in these trials.
+The base of release 1.2 is built twice from clean clones at 8 threads, and
+the comparison of those two runs stage by stage is in section 5 once both
+have finished. A difference between machines that remains with identical
+inputs is not explained here.
