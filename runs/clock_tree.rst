@@ -10,20 +10,20 @@ Run record: clk_acq tree built on compact taps
 1 Run
 =====
 
-The clock tree stage was rerun alone on the placed database of the fifth
-routed run (``/var/cache/acq_engine/build5``, ``3_place.odb``), copied to
-``/var/cache/acq_engine/h_clock/build``, with ``make -f $FLOW_HOME/Makefile
-do-cts`` at 4 threads. The shift-mode hold step (``4_2_shift_hold``) was not
-run. Every figure is from the stage output ``4_cts.odb`` with placement
-parasitics, read by the own clock report (``scripts/clock_report.tcl``) in
-one session a corner, as ``make clock-report`` does. The report's skew limit
-is 0.150 ns in each corner.
+The clock tree stage was rerun alone on the placed database
+(``3_place.odb``) of the fifth run (commit f3a68d4), in a copy of the fifth
+run's build, with ``make -f $FLOW_HOME/Makefile do-cts`` at 4 threads. The
+shift-mode hold step (``4_2_shift_hold``) was not run. Every figure is from
+the stage output ``4_cts.odb`` with placement parasitics, read by the own
+clock report (``scripts/clock_report.tcl``) in one session a corner, as
+``make clock-report`` does. The report's skew limit is 0.150 ns in each
+corner.
 
 2 Starting point
 ================
 
 The fifth run's ``4_cts.odb``, read the same way, gives the figures below
-(``h_clock/base5/slow.log`` and ``fast.log``).
+(clock report of the slow and the fast corner).
 
 .. code-block:: text
 
@@ -32,8 +32,8 @@ The fifth run's ``4_cts.odb``, read the same way, gives the figures below
 
 Before padding the tree builder left the registers between 2.458 and
 3.054 ns at the slow corner, and 2,287 pad buffers were needed to bring the
-groups to 2.900 to 3.114 ns (``4_1_cts.log`` of build5). A register path
-passed up to 23 buffers, 20 of them ``sg13g2_buf_16``.
+groups to 2.900 to 3.114 ns (``4_1_cts.log`` of the fifth run). A register
+path passed up to 23 buffers, 20 of them ``sg13g2_buf_16``.
 
 3 Diagnosis
 ===========
@@ -71,15 +71,15 @@ the slow one.
 ==========
 
 Attempt 1 changed only the tree builder's options and was judged on the
-unpadded tree (scratch runs in ``h_clock/scratch``). Neither the buffer
-distance nor any other option reduced the spread inside a domain.
+unpadded tree (scratch runs on a copy of the fifth run's build). Neither the
+buffer distance nor any other option reduced the spread inside a domain.
 
 .. table:: Attempt 1, unpadded tree, slow and fast corner
 
    ================================= ============= ============= ===========
-   option (otherwise as build5)      skew slow     skew fast     mean slow
+   option (otherwise as fifth run)   skew slow     skew fast     mean slow
    ================================= ============= ============= ===========
-   as build5, distance 100 um        0.595         0.470         2.727
+   as fifth run, distance 100 um     0.595         0.470         2.727
    ``-balance_levels``               0.595         0.470         2.732
    distance 200 um                   0.549         0.405         2.310
    distance 300 um                   0.558         0.484         2.153
@@ -128,15 +128,15 @@ the fast one. Both were tried on the scratch runs and dropped.
 Attempt 2 with taps of 64 registers and a span of 300 um is left in the flow.
 The SRAM branch follows the lower register mean with four stages of
 ``sg13g2_buf_8`` (``MACRO_CLOCK_STAGES``), which needs 3 to 6 pads a pair.
-The full stage was run twice, with a balance tolerance of 0.04 ns
-(``h_clock/attempt2``) and of 0.02 ns (``h_clock/attempt2b``, kept). The
-figures below come from ``clock/slow.log``, ``clock/fast.log`` and
-``4_1_cts.log`` in those folders.
+The full stage was run twice, each time on a copy of the fifth run's build,
+with a balance tolerance of 0.04 ns and of 0.02 ns (kept). The figures below
+come from the clock reports of both corners and the tree stage log of each
+run.
 
 .. table:: Clock tree stage, fifth run and attempt 2
 
    ============================================ ============ ============ ============
-   figure                                       build5       tolerance    tolerance
+   figure                                       fifth run    tolerance    tolerance
                                                 4_cts        0.04 ns      0.02 ns
    ============================================ ============ ============ ============
    register skew, slow (ns)                     0.262        0.239        0.187
@@ -160,11 +160,11 @@ figures below come from ``clock/slow.log``, ``clock/fast.log`` and
 
 The typical-corner slew was read from the same database with the typical
 Liberty views in a session of its own, which gives 0.219 ns on 7 pins for
-build5 as sign-off did. Note that ``SETUP_SLACK_MARGIN`` (0.22) was set for
-both runs of attempt 2 and not for the build5 stage, so the setup figures
-do not compare the trees alone. The run at 0.04 ns ended with one endpoint
-at -0.10 ns (``u_twiddle_multiplier.ii_high[15]``) after the last
-legalisation.
+the fifth run as sign-off did. Note that ``SETUP_SLACK_MARGIN`` (0.22) was
+set for both runs of attempt 2 and not for the stage of the fifth run, so
+the setup figures do not compare the trees alone. The run at 0.04 ns ended
+with one endpoint at -0.10 ns (``u_twiddle_multiplier.ii_high[15]``) after
+the last legalisation.
 
 6 Open points
 =============

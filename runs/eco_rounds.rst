@@ -121,10 +121,9 @@ This version has not been routed.
 
 The eighth database (commit fc22763, run record "closure of the first
 stepping", section 6) came out of the flow with 0.201 ns of setup slack at
-7.405 ns. ``make signoff-second`` of commit 819df38 was run on its build in
-a clone of that commit (``/var/cache/acq_engine/reh8``) with 8 threads. At
-7.187 ns on the first stepping's sign-off parasitics the edit session read
-(FLW-9201)::
+7.405 ns. ``make signoff-second`` of commit 819df38 was run on its build
+from a clone of that commit with 8 threads. At 7.187 ns on the first
+stepping's sign-off parasitics the edit session read (FLW-9201)::
 
    before  func   slow  setup WNS  -0.017 ns, TNS    -0.022 ns,     2 failing endpoints
    before  func   fast  hold  WNS   0.000 ns, TNS     0.000 ns,     0 failing endpoints
@@ -144,7 +143,8 @@ tree. ``scripts/eco_changes.py`` counted 3 instances touched of 55,961
 to 6,011 and the 15 macros in place; ``[frozen]`` found 0 changes in ports,
 logic, clock tree, pins, pin order and outline.
 
-Sign-off of the round (``build/signoff/acq_engine_s2_round1``) ended::
+Sign-off of the round (``signoff/acq_engine_s2_round1`` of that build)
+ended::
 
    SIGNOFF FAIL acq_engine_s2 (not signed off): 27 passed; failed: power, ir, record
 
@@ -156,7 +156,7 @@ were of the configuration, not of the layout:
   stepping's period, where the mode signs off 7.187 ns. The configuration
   now passes ``+period_ns=7.187`` to the workload run (the bench reads the
   first ``+period_ns`` it is given); ``signoff run --only power`` on the same
-  build then passed at 82.2 mW (``/var/cache/acq_engine/pw8``).
+  build then passed at 82.2 mW.
 * ``ir`` needs the workload's power.
 * ``record``: ``runs/signoff.csv`` had no row of ``acq_engine_s2``, since the
   rehearsal ran without ``--record``.

@@ -9,10 +9,10 @@ Run record: trial timing ECO round at 7.187 ns
 1 Start
 =======
 
-The round ran on a copy of ``build5``'s ``6_final.odb`` in
-``/var/cache/acq_engine/h_router`` with 4 threads (``make eco``, flow
-variant ``eco1``, logs in ``h_router/orfs/logs/ihp-sg13g2/acq_engine/eco1``).
-The edits were timed on sign-off's SPEF of ``build5`` at both corners
+The round ran on ``6_final.odb`` of the fifth run (commit f3a68d4), in a
+copy of the fifth run's build, with 4 threads (``make eco``, flow variant
+``eco1``, logs in ``orfs/logs/ihp-sg13g2/acq_engine/eco1`` of the copy).
+The edits were timed on sign-off's SPEF of the fifth run at both corners
 (``ECO_SPEF_SLOW`` and ``ECO_SPEF_FAST``). At 7.187 ns the start failed
 setup at the slow corner on the 9 endpoints of lane 0 of the FFT (``a2_im``,
 ``a2_re`` and the twiddle multiplier's partial products), from FLW-9201 of

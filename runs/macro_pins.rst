@@ -10,8 +10,9 @@ Run record: SRAM pin ties and pin buffers
 1 Cause
 =======
 
-Sign-off of the fifth routed database (``build5``) failed the electrical
-check on SRAM pins at the slow corner. The lines from its report are:
+Sign-off of the routed database of the fifth run (commit f3a68d4) failed the
+electrical check on SRAM pins at the slow corner. The lines from its report
+are:
 
 .. code-block:: text
 
@@ -25,8 +26,8 @@ buffer takes to two to four macros of a column. Tie cells have no timing
 arc, so the 2,578 tie nets on SRAM pins are never judged for slew.
 
 Every one of these nets looked legal at placement. The placement estimate of
-``build5/orfs/results/.../3_place.odb`` was compared with the sign-off SPEF
-of the same nets, as listed below.
+the fifth run (``orfs/results/.../3_place.odb`` of its build) was compared
+with the sign-off SPEF of the same nets, as listed below.
 
 .. table:: Estimated and routed load of the failing SRAM pin nets
 
@@ -72,13 +73,11 @@ flag was removed, and the second run repaired hold to +0.051 ns.
 3 Figures
 =========
 
-Both columns start from the same ``3_4_place_resized.odb`` of ``build5``.
-The "before" column is ``build5``'s own ``3_place.odb``, and the "after"
-column is the same step run again with the new hook, in
-``/var/cache/acq_engine/h_macro/build``. Figures are from placement
-parasitics at the slow corner with ideal clocks
-(``scratch/measure_before.out`` and ``scratch/measure_after.out`` there). The
-tool's own line from the placement log is:
+Both columns start from the same ``3_4_place_resized.odb`` of the fifth
+run. The "before" column is the fifth run's own ``3_place.odb``, and the
+"after" column is the same step run again with the new hook, in a copy of
+the fifth run's build. Figures are from placement parasitics at the slow
+corner with ideal clocks. The tool's own line from the placement log is:
 
 .. code-block:: text
 
@@ -113,8 +112,9 @@ the second legalization.
 
 After the tree (``4_1_cts.odb`` of the first run, propagated clocks), all
 392 ties and 661 buffers were still in place at ``sg13g2_buf_2``, and the
-worst read path had +1.03 ns against +1.05 ns in ``build5``. The repair
-after the tree ended at a setup WNS of +0.07 ns, against 0.00 in ``build5``.
+worst read path had +1.03 ns against +1.05 ns in the fifth run. The repair
+after the tree ended at a setup WNS of +0.07 ns, against 0.00 in the fifth
+run.
 
 4 Not checked
 =============
@@ -125,7 +125,7 @@ section 1 predict them.
 
 The clock tree scripts changed while these runs were made. The second run
 reached global route with a setup WNS of -0.264 ns (279 endpoints, worst
-``u_fft.u_wb3.rdata[18]``), while a run of ``build5``'s own placement with
-the clock scripts of twenty minutes later reached +0.103 ns. The two differ
+``u_fft.u_wb3.rdata[18]``), while a run from the fifth run's own placement
+with the clock scripts of twenty minutes later reached +0.103 ns. The two differ
 in more than the SRAM pins, and the read paths must be compared again on one
 version of the clock tree flow before this change is taken to routing.

@@ -9,14 +9,14 @@ Run record: post-route hold repair
 1 Cause
 =======
 
-Sign-off of the fifth database (``build5``, commit f3a68d4) missed hold by
+Sign-off of the fifth run (commit f3a68d4) missed hold by
 0.22 ns at the slow corner and 0.14 ns at the fast corner, on scan inputs in
 both modes. The flow repairs hold only on estimated wires, before routing, so
 the routed wires into the SCD pins were never judged. The stage in
 ``flow/post_route_hold.tcl`` repairs hold on OpenRCX parasitics of the routed
 database and routes the new cells incrementally. The figures below come from
-a copy of ``build5`` in ``/var/cache/acq_engine/h_router`` (logs in
-``h_router/orfs/logs/ihp-sg13g2/acq_engine/base``), run on 4 threads.
+a copy of the fifth run's build (logs in
+``orfs/logs/ihp-sg13g2/acq_engine/base`` of the copy), run on 4 threads.
 
 2 Stage
 =======

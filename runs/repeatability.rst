@@ -41,14 +41,14 @@ clock tree on) were both taken at 8 threads.
 
 .. table:: Stage outputs of the eighth and ninth runs
 
-   =========================== ========= ============ ===============
-   stage output                file      sorted dump  database order
-   =========================== ========= ============ ===============
-   1_synth to 3_4_place_resized equal    equal        equal
-   3_5_place_dp                differs   equal        differs
-   4_1_cts, 4_cts              differs   differs      differs
-   5_1_grt and later           differs   differs      differs
-   =========================== ========= ============ ===============
+   ============================ ========= ============ ===============
+   stage output                 file      sorted dump  database order
+   ============================ ========= ============ ===============
+   1_synth to 3_4_place_resized equal     equal        equal
+   3_5_place_dp                 differs   equal        differs
+   4_1_cts, 4_cts               differs   differs      differs
+   5_1_grt and later            differs   differs      differs
+   ============================ ========= ============ ===============
 
 Detailed placement wrote the same cells, places and nets, but 2,852 lines of
 the ordered dump differ, starting with the SRAM pin buffers: for example
@@ -56,7 +56,7 @@ the ordered dump differ, starting with the SRAM pin buffers: for example
 id in the other. From the tree stage on, the tree builder took its tap nets
 in another order (``CTS-0095`` lists ``clktap_107_clk`` first in one log and
 ``clktap_64_clk`` in the other), so its dummy loads were numbered
-differently (1,014 nets and 2,290 instance lines of the sorted dump), and
+differently (2,290 lines of the sorted dump, 1,014 of them nets), and
 from global route on the layouts differ in placement as well. The tenth and
 thirteenth runs show the same first difference at ``3_5_place_dp``.
 

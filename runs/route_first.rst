@@ -10,7 +10,7 @@ Run record: first routed databases
 ======
 
 The frozen RTL of commit 7af651a was taken to a routed database five times
-at 7.405 ns. The first run (``build`` of the flow before commit 833aae5) kept
+at 7.405 ns. The first run (the flow before commit 833aae5) kept
 the leaf-based clock padding and stopped during its antenna rounds. The
 second run (commit 833aae5) balanced ``clk_acq`` by register group, buffered
 the scan ports, and reached a filled GDS, on which ``signoff run`` was made

@@ -11,10 +11,10 @@ Run record: register pairing of the RTL check
 =========
 
 The sign-off's RTL comparison pairs each flop of the final netlist with a
-register of the RTL and compares their next states. On the fifth routed
-database (``build5``, commit f3a68d4) it failed as below, while the
-comparison of the final with the synthesized netlist passed and the bench
-passed on both netlists::
+register of the RTL and compares their next states. On the routed database
+of the fifth run (commit f3a68d4) it failed as below, while the comparison
+of the final with the synthesized netlist passed and the bench passed on
+both netlists::
 
    fail registers: 884 of 5720 registers' next states differ from the RTL:
         u_control.fill_start, u_control.grid_start, u_peak.active, ...
@@ -29,13 +29,13 @@ turns case tables into ROMs. The ORFS synthesis script then optimized them as
 memories before it mapped them to flops, and it recoded the phase sequencer.
 None of this changed the function, which is why the netlist comparison and
 the bench passed, but it took the flops away from their RTL names and
-encoding. The effects found in ``build5/orfs/results/.../1_2_yosys.v`` are
-listed below.
+encoding. The effects found in the fifth run's synthesized netlist
+(``orfs/results/.../1_2_yosys.v`` of its build) are listed below.
 
-.. table:: What synthesis did to the unpaired registers of build5
+.. table:: What synthesis did to the unpaired registers of the fifth run
 
    ================================================= ====================================================
-   RTL registers                                     netlist of build5
+   RTL registers                                     netlist of the fifth run
    ================================================= ====================================================
    ``u_corner_turn.exponent``, 32 words of 6 bits    2 words of 96 bits (``exponent[0][0]`` to ``[1][95]``)
    ``u_doppler.u_stage1.line_i``, ``line_q``         16 words of 9 bits widened to 8 words of 18
@@ -75,9 +75,9 @@ step was added.
 4 Results
 =========
 
-Synthesis was run in ``/var/cache/acq_engine/h_rtl/build`` with the two
-settings and taken to the floorplan, where the scan flops are swapped in.
-The check was run on that database with 2 cores, while the time of build5
+Synthesis was run on a copy of the fifth run's build with the two settings
+and taken to the floorplan, where the scan flops are swapped in. The check
+was run on that database with 2 cores, while the time of the fifth run
 comes from its whole sign-off run. The intermediate run had the memory
 mapping alone. Cell counts after scan insertion come from ``flow/size.tcl``
 with its output directed to the run folder.
@@ -85,7 +85,7 @@ with its output directed to the run folder.
 .. table:: RTL check and size, before and after
 
    ==================================== =============== ================ ====================
-   figure                               build5          memory map only  memory map and
+   figure                               fifth run       memory map only  memory map and
                                         (routed)        (floorplan)      -nofsm (floorplan)
    ==================================== =============== ================ ====================
    RTL registers without partner        357             57               4
@@ -101,22 +101,21 @@ with its output directed to the run folder.
    cell area after scan insertion       737,091 um2     not run          727,495 um2
    ==================================== =============== ================ ====================
 
-The reports are ``build5/signoff/acq_engine/report.json``,
-``h_rtl/signoff_rtl1.log`` (memory mapping alone) and ``h_rtl/signoff_rtl``,
-and the sizes ``h_rtl/size_before/size.log`` and
-``h_rtl/size_after/size.log``. The netlist after scan insertion is 755 cells
-and 1.3% of cell area smaller, so the fixed outline still holds.
+The check figures of the fifth run come from its sign-off report
+(``signoff/acq_engine/report.json`` of its build), the others from the RTL
+check logs of the two runs on the copy, and the cell counts from the size
+logs before and after the change. The netlist after scan insertion is 755
+cells and 1.3% of cell area smaller, so the fixed outline still holds.
 
 With the memory mapping alone, 57 RTL registers were still unpaired, most of
 them partial-product sign bits that synthesis merges with the bit below, and
 146 next states differed. With the sequencer in its RTL encoding as well,
 the check paired all but four of them.
 
-The placed database of the same netlist (``h_rtl/signoff_placed``) gave the
-same eight differences in 123 s, and the size, structure, crossing and
-netlist checks passed on it. The bench passed on the synthesized netlist and
-on that of the floorplan, 20 of 20 runs from four start states each
-(``h_rtl/signoff_gatesim``).
+The placed database of the same netlist gave the same eight differences
+in 123 s, and the size, structure, crossing and netlist checks passed on
+it. The bench passed on the synthesized netlist and
+on that of the floorplan, 20 of 20 runs from four start states each.
 
 5 Remaining differences
 =======================
@@ -132,26 +131,24 @@ flops. The FFT takes fill data only in the cycle after a lane write
 lane write after power-up. The random start states of the check include
 such states, but no run from reset reaches them.
 
-A Yosys proof on ``acq_ingress`` (``h_rtl/scratch/lane_proof.ys``) shows
-that from any state, one clock later, ``fill_we`` implies bit 0 of all four
-lanes::
+A Yosys proof on ``acq_ingress`` shows that from any state, one clock
+later, ``fill_we`` implies bit 0 of all four lanes::
 
    sat -seq 2 -set-at 2 fill_we 1 -prove-skip 1 -prove fill_data[0] 1 ...
    SAT proof finished - no model found: SUCCESS!
 
-Without the ``fill_we`` condition the same proof finds a counterexample
-(``lane_proof_control.log``), so it is not vacuous. These eight are
-start-state artefacts of a register without reset, not a fault of the
-netlist, and the check stays open on them until the sign-off accepts that
-reading.
+Without the ``fill_we`` condition the same proof finds a counterexample,
+so it is not vacuous. These eight are start-state artefacts of a register
+without reset, not a fault of the netlist, and the check stays open on them
+until the sign-off accepts that reading.
 
 6 Not checked
 =============
 
 Clock tree and routing were not run on the new netlist. At placement the
-setup WNS at the slow corner was -0.535 ns against -0.679 ns for build5, but
-the TNS was -38.0 ns against -3.3 ns, with 149 failing endpoints against 11
-(``3_9_check_func.log`` of each build). Most are ``u_fft.wb_wdata`` bits
+setup WNS at the slow corner was -0.535 ns against -0.679 ns for the fifth
+run, but the TNS was -38.0 ns against -3.3 ns, with 149 failing endpoints
+against 11 (``3_9_check_func.log`` of each build). Most are ``u_fft.wb_wdata`` bits
 behind the ``bit_d`` write decode, where a small NAND drives 0.13 pF with a
 1.2 ns slew. The placement also ran with the flow files of other open
 changes, so the comparison is not controlled, and the timing repair after

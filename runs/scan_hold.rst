@@ -10,16 +10,16 @@ Run record: scan chains restitched after the tree
 1 Run
 =====
 
-The fifth routed database (build folder ``build5``) missed hold on scan
+The routed database of the fifth run (commit f3a68d4) missed hold on scan
 inputs at sign-off, by 0.216 ns at the slow corner and 0.137 ns at the fast
 corner, in both modes. The chains were stitched by location after global
 placement, before any clock tree existed, and are now reordered along the
 built tree by ``flow/scan_restitch.tcl``, which ``flow/shift_hold.tcl``
-sources ahead of its repair. The stage was run on a copy of the database
-after the tree of ``build5`` (``4_1_cts.odb``, before the shift repair) in
-``/var/cache/acq_engine/h_scan``, once with the former session (``before``)
-and once with the restitch (``after``). The logs are
-``{before,after}/orfs/logs/ihp-sg13g2/acq_engine/base/4_2_shift_hold.log``.
+sources ahead of its repair. The stage was run twice on copies of the fifth
+run's build, from its database after the tree (``4_1_cts.odb``, before the
+shift repair), once with the former session ("before") and once with the
+restitch ("after"). The stage log of each is
+``orfs/logs/ihp-sg13g2/acq_engine/base/4_2_shift_hold.log`` of its copy.
 
 2 Cause
 =======
@@ -29,7 +29,7 @@ the ungated register tree, and the two trees share nothing but the
 ``clk_acq`` pin. The worst one at the slow corner is listed below from the
 sign-off hold report of the shift mode.
 
-.. table:: Worst shift hold path of build5, slow corner
+.. table:: Worst shift hold path of the fifth run, slow corner
 
    ======= =================================== =============================== ==================
    role    flop                                leaf clock driver               clock arrival (ns)
@@ -79,7 +79,7 @@ from ``u_fft.inverse`` made the function-mode setup slack of the slow corner
 
 The figures below come from the two runs of section 1, with placement
 parasitics unless the row says otherwise. The routed rows replay the new
-order on the routed database of ``build5`` with its sign-off parasitics.
+order on the routed database of the fifth run with its sign-off parasitics.
 The replay leaves every hold buffer off the scan hops, gives the new scan
 connections no wire, and excludes the first flop of each chain, whose input
 delay the replay session does not compute as sign-off does.
@@ -114,9 +114,8 @@ failed on 40 scan inputs at the slow corner and 211 at the fast corner.
 
 The scan shift check of the restitched netlist passed, with 6,056 flops on
 chains of 284, 824, 825, 824, 825, 824, 825 and 825 flops, 1,081 cycles
-shifted (``after/checks/scan_shift.log``). The placement check passed on a
-DEF written from the restitched database with the new chain report
-(``after/checks/check_floorplan.log``).
+shifted. The placement check passed on a DEF written from the restitched
+database with the new chain report.
 
 5 Open points
 =============
