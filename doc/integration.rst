@@ -13,8 +13,8 @@ Acquisition Engine Integration Notes
 ``acq_engine`` is a hard block with one power domain (VDD 1.2 V, VSS). Its
 signals use Metal1 to Metal5, its grid Metal5 and TopMetal1, and it leaves
 TopMetal2 to the chip. The hand-off views are the GDS, the LEF abstract, the
-Liberty timing views at the slow, typical and fast corners, the netlist,
-the SPEF and the SDC of each mode.
+late and early Liberty timing models at the slow, typical and fast corners,
+the netlist, the SPEF and the SDC of each mode.
 
 2 Pins
 ======
@@ -92,40 +92,66 @@ its own drop. The expected power is about 100 mW at the typical corner.
 7 Views
 =======
 
-The hand-off views are written from the routed database of each stepping by
-``make views``, into ``build/views/stepping1`` (``clk_acq`` at 7.405 ns,
-from ``6_final.odb``) and ``build/views/stepping2`` (7.187 ns, from the
-database of the ECO rounds, given by ``ECO_ODB`` and ``ECO_GDS``). The target
-stops with a message before any view is written if the second stepping's
-database or GDS is missing. ``make views-stepping1`` writes the first
-stepping alone. The periods are the make variables ``STEPPING1_PERIOD`` and
-``STEPPING2_PERIOD``.
+The hand-off views are written by ``make views`` from three routed
+databases, each into a folder of its own under ``build/views``. The
+databases are given in the table below, with their paths under the flow's
+``results/ihp-sg13g2/acq_engine`` folder.
+
+.. table:: Databases of the views
+
+   ============= =========== ========================================= ======================
+   folder        ``clk_acq`` database                                  make variables
+   ============= =========== ========================================= ======================
+   ``stepping1`` 7.405 ns    ``base/6_final.odb``, the first stepping  ``STEPPING1_ODB``,
+                                                                       ``STEPPING1_GDS``,
+                                                                       ``STEPPING1_PERIOD``
+   ``stepping2`` 7.187 ns    ``eco/6_final.odb``, written by the ECO   ``ECO_ODB``,
+                             rounds of the second stepping             ``ECO_GDS``,
+                                                                       ``STEPPING2_PERIOD``
+   ``patched``   7.187 ns    ``cr1/6_final.odb``, the metal change     ``PATCHED_ODB``,
+                             CR-1 on the second stepping               ``PATCHED_GDS``,
+                                                                       ``PATCHED_PERIOD``
+   ============= =========== ========================================= ======================
+
+The GDS of the second and third database is taken from beside it unless
+given. The target checks all three databases and their GDS first and stops
+with a message naming the missing file before any view is written. ``make views-stepping1``, ``make views-stepping2`` and ``make
+views-patched`` write one folder alone.
 
 7.1 Contents
 ------------
 
-Each stepping's folder holds the views below.
+Each folder holds the views below.
 
 .. table:: Views of one stepping
 
-   ================================= ==============================================
-   file                              content
-   ================================= ==============================================
-   ``acq_engine.gds``                routed GDS with cells and SRAMs, as streamed
-                                     by the flow
-   ``acq_engine.lef``                abstract: signal pins on Metal2 and Metal3,
-                                     VDD and VSS as the TopMetal1 straps,
-                                     obstructions on Metal1 to Metal5
-   ``acq_engine.v``                  logical netlist, without fill, decap, tap
-                                     and antenna cells
-   ``acq_engine_lvs.v``              physical netlist for LVS, every cell with
-                                     its supply pins
-   ``spef/acq_engine_CORNER.spef``   parasitics at the slow, typical and fast
-                                     corner
-   ``lib/acq_engine_CORNER.lib``     timing model of the ``func`` mode at each
-                                     corner
-   ``sdc/acq_engine_MODE.sdc``       constraints of ``func`` and ``shift``
-   ================================= ==============================================
+   ===================================== ==============================================
+   file                                  content
+   ===================================== ==============================================
+   ``acq_engine.gds``                    routed GDS with cells and SRAMs, as streamed
+                                         by the flow
+   ``acq_engine.lef``                    abstract: signal pins on Metal2 and Metal3,
+                                         VDD and VSS as the TopMetal1 straps,
+                                         obstructions on Metal1 to Metal5
+   ``acq_engine.v``                      logical netlist with the antenna diodes,
+                                         without fill, decap and tap cells
+   ``acq_engine_lvs.v``                  physical netlist for LVS, every cell with
+                                         its supply pins
+   ``spef/acq_engine_CORNER.spef``       parasitics at the slow, typical and fast
+                                         corner
+   ``lib/acq_engine_CORNER.lib``         late timing model of the ``func`` mode at
+                                         each corner
+   ``lib/acq_engine_CORNER_min.lib``     early timing model of the ``func`` mode at
+                                         each corner
+   ``sdc/acq_engine_MODE.sdc``           constraints of ``func`` and ``shift``
+   ===================================== ==============================================
+
+A top reads both models of a corner, the late one with ``read_liberty -max``
+and the early one with ``read_liberty -min``. They hold the same cell
+``acq_engine`` with the same pins and arcs and differ only in the
+clock-to-output tables. A top that reads the late model alone times output
+hold against the latest path, which is optimistic by up to 0.39 ns
+(section 7.4).
 
 7.2 Generation
 --------------
@@ -146,9 +172,14 @@ block, taken from the standard cells' LEF: ``ANTENNAGATEAREA`` (under
 the drivers and antenna diodes. Every port of the block is buffered, so an
 input carries the gate of one or two buffers (2.90 um2 on ``clk_acq``,
 behind two ``sg13g2_buf_16``) and an output the diffusion of its driver.
-The block's own wires from the pin to those cells are not given: the
+The block's own wires from the pin to those cells are not given. The
 abstract has no partial metal areas, so the top's check counts only its own
 wires against the gate area.
+
+The logical netlist keeps the antenna diodes, because the SPEF names their
+pins. A top that reads the SPEF with a netlist without them loses their
+capacitance. With the netlist written before, the SDC check of section 7.3
+differed from the block by up to 84 ps (``scan_in[6]`` setup).
 
 Parasitics are extracted by OpenRCX with the platform's rules, which hold
 one nominal model. Each corner is extracted and modelled in an OpenROAD
@@ -167,13 +198,26 @@ the sign-off extraction, and resistance is kept at nominal.
    fast    ``sg13g2_stdcell_fast_1p32V_m40C``   ``fast_1p32V_m55C``    x 0.88
    ======= ==================================== ====================== ===========
 
-The timing model is written by ``write_timing_model`` in the same session,
+The late model is written by ``write_timing_model`` in the same session,
 after ``constraints/func.sdc`` has been read with ``::clock_tree_built`` set.
 ``set_driving_cell`` is left out of that reading, because the model writer
 adds the delay of the clock port's driver to every arc. The writer sets the
 SDC's derates, port delays and loads aside, so the models are nominal and
 the chip applies its own derates to them. Input constraints are scalars at
 zero input slew, and clock-to-output delays are tables over the output load.
+The input hold constraints come from the earliest data paths, but each
+output has a single clock-to-output table, that of the latest path, and the
+writer has no option for early arcs (it takes only ``-scene``,
+``-library_name`` and ``-cell_name``).
+
+The early model is therefore written in the same session as a copy of the
+late model in which the clock-to-output tables, delay and transition for
+rise and fall, hold the block's earliest arrival at the port. The block is
+timed once for each of the seven loads of the table axis, with the derates
+set aside and each output's load set to the axis value less the model pin's
+capacitance, because OpenSTA adds that capacitance to the top's load at the
+model's output. The input constraints and the clock tree arcs are those of
+the late model.
 
 The SDC of each mode is read in a typical-corner session with the typical
 SPEF and written back by ``write_sdc``. Port delays then name the register
@@ -184,8 +228,9 @@ cells and loads of section 3.
 7.3 Checks
 ----------
 
-``make views`` runs two checks on every stepping and fails if either fails
-or cannot run.
+``make views`` runs three checks on every stepping and fails if any fails
+or cannot run. A missing file, an unreadable result or a session that stops
+counts as a failure.
 
 The LEF check (``scripts/views_check_lef.py``) reads the abstract and the
 GDS, with the layer numbers taken from the platform's GDS map. Every pin
@@ -195,16 +240,17 @@ must belong to a pin. Supply pins must be on TopMetal1 and signal pins on
 Metal2 to Metal5, obstructions must lie on exactly Metal1 to Metal5, and the
 size must equal the extent of the GDS. Every signal input must carry an
 ``ANTENNAGATEAREA`` and every signal output an ``ANTENNADIFFAREA`` above
-zero; the values themselves are not compared with the netlist.
+zero. The values themselves are not compared with the netlist.
 
 The model check (``scripts/views_port_timing.tcl`` and
 ``scripts/views_check_model.py``) times each corner twice in the ``func``
 mode: the block flat, from the database and the view's SPEF, and one
-instance of the model under a top with the same ports. Both read the SDC
-without driving cells and derates, and every port delay is replaced by a
-zero delay from the ideal clock edge. The slack of each port is then
-compared with the limits below, where a positive difference means that
-the model is optimistic.
+instance of the models under a top with the same ports, the late model read
+with ``-max`` and the early one with ``-min``. Both read the SDC without
+driving cells and derates, and every port delay is replaced by a zero delay
+from the ideal clock edge. The setup and hold slack of every input and
+output is then compared with the limits below, where a positive difference
+means that the models are optimistic.
 
 .. table:: Model check limits
 
@@ -214,21 +260,39 @@ the model is optimistic.
    input setup      10 ps                        10 ps
    input hold       10 ps                        10 ps
    output setup     10 ps                        150 ps
+   output hold      10 ps                        20 ps
    ================ ============================ ============================
 
-The model's clock-to-output is computed with a lumped output load, which
-makes it longer than the block's, so outputs are allowed more pessimism.
-Clock ports, ``scan_en`` and ``scan_mode`` (held by case analysis) and the
-resets (bounded by ``set_max_delay``) are not compared.
+The late model's clock-to-output is computed with a lumped output load,
+which makes it longer than the block's, so output setup is allowed more
+pessimism. The early model is measured at the loads themselves and carries
+no such error. Clock ports, ``scan_en`` and ``scan_mode`` (held by case
+analysis) and the resets (bounded by ``set_max_delay``) are not compared.
 
-Each check was seen to fail on a bad input kept under ``tests/cases``, as
-the table below gives, with the command kept beside each case. The first
-two were run on the build5 trial of section 7.4 (logs ``h_views/bad_lef.log``
-and ``h_views/bad_model.log``). The bad model's outputs stay inside the wider
-output limit, so it is the input constraints that reject it. The third was
-run against the GDS of the eighth routed database, after the antenna values
-were added. ``views_lef_pin_moved`` predates them, so the check now also
-reports every signal pin of that case as lacking its antenna value.
+The SDC check (``scripts/views_sdc_timing.tcl`` and
+``scripts/views_check_sdc.py``) reads each mode's SDC view back at the
+typical corner, at which it was written. A fresh OpenSTA session reads the
+Liberty files of that corner, the logical netlist, the typical SPEF and the
+view SDC, one command at a time. A command that fails or prints a warning
+fails the check, because OpenSTA only warns on an object that it cannot find
+and drops the constraint. An OpenROAD session on the routed database with
+the same SPEF sources ``constraints/func.sdc`` or ``constraints/shift.sdc``
+as the views were written. The setup and hold slack of every port other
+than the clocks must agree within 1 ps between the two, and a port that is
+missing or constrained in one session only fails the check.
+
+Each check was seen to fail on a bad input, as the table below gives, with
+the command kept beside each case under ``tests/cases``. The first two were
+run on the trial views of the fifth routed database and the third on the
+GDS of the eighth. The bad model's outputs stayed inside the wider output
+limit, so it was the input constraints that rejected it.
+``views_lef_pin_moved`` predates the antenna values, so the check now also
+reports every signal pin of that case as lacking its antenna value. Against
+the thirteenth run's first stepping, whose block differs from the trial's,
+``views_model_driving_cell`` fails 233 of 238 port checks. The last three
+were run on that stepping. The
+single-table model is that run's own late model of each corner, read
+alone (``make view-check-model VIEW_STEPPING=stepping1 CHECK_MIN_LIB=``).
 
 .. table:: Bad inputs
 
@@ -242,21 +306,34 @@ reports every signal pin of that case as lacking its antenna value.
    ``views_lef_no_antenna``     no antenna values on           2 problems: input without
                                 ``seq_cfg_valid`` and          ``ANTENNAGATEAREA``, output
                                 ``seq_res_valid``              without ``ANTENNADIFFAREA``
+   single-table model           late model read alone at       43 of 238 port checks outside
+                                every corner                   at slow and typical, 37 at
+                                                               fast, every one an output hold
+                                                               (up to 388.7 ps)
+   ``views_sdc_input_delay``    ``func`` view, ``-max`` input  1 of 246 port slacks differs,
+                                delay of ``seq_cfg_valid``     ``seq_cfg_valid`` setup by
+                                raised by 100 ps               -100.1 ps
+   ``views_sdc_no_clock``       ``func`` view without the      80 commands not taken, from
+                                ``create_clock`` of            line 15 on, and no slack
+                                ``clk_smp``                    compared
    ============================ ============================== ===============================
 
 7.4 Views of the run of record
 ------------------------------
 
-The views of both steppings were made by ``make views`` (commit 7ee4e9b, whose
-view scripts equal those of 70a1acb) from the build of record, the thirteenth
-run (run record "closure of the first stepping", section 8, and "timing ECO
-rounds of the second stepping", section 5), in about 12 minutes on two
-threads. On both steppings the abstract has 127 pins with 190 shapes and
-antenna values on the 125 signal pins, and the LEF check and the model
-checks at the three corners passed (195 port checks each). The same target
-passed on the tenth run's build. Earlier views, of the eighth build and of a
-trial on the fifth routed database, had no antenna values and are
-superseded.
+The views of both steppings were made from the build of record, the
+thirteenth run, commit 70a1acb (run record "closure of the first stepping",
+section 8, and "timing ECO rounds of the second stepping", section 5), by
+``make views-stepping1 views-stepping2`` with the view scripts described
+here, in about 10 minutes on four threads. The second stepping's database
+was given as ``ECO_ODB`` in ``eco1``, to which that build's ``eco`` folder
+links. The third database did not exist yet and has no views. On both
+steppings the abstract has 127 pins with 190 shapes and antenna values on
+the 125 signal pins, and the LEF check, the model checks at the three
+corners (238 port checks each) and the SDC checks of both modes passed. The late models are identical to those written before
+the early models were added. The earlier views of the eighth and tenth
+builds and of the trial on the fifth routed database have no early models
+and are superseded.
 
 The table gives the worst ``func`` slacks of the view sessions, which time
 the block without driving cells, in ns.
@@ -271,21 +348,41 @@ the block without driving cells, in ns.
    fast    +1.551                 +1.474                 +0.071
    ======= ====================== ====================== ======================
 
-The model check notes that output hold is not judged: the model is up to
-0.39 ns (slow, ``seq_cfg_ready``), 0.24 ns (typical, ``seq_cfg_ready``) and
-0.15 ns (fast, ``seq_res_valid``) optimistic.
+The model check found the differences below, model slack less block slack
+in ps, over both steppings. The last column gives the output hold
+of the single-table model, read without the early model, at the port where
+it is worst.
+
+.. table:: Model check differences of the run of record
+
+   ======= ============ ============ ============ ============ ==========================
+   corner  input setup  input hold   output setup output hold  output hold, late model
+                                                               alone
+   ======= ============ ============ ============ ============ ==========================
+   slow    -0.1 to +0.1 0.0 to +0.1  -94.5 to     -0.1 to +3.7 +388.7 (``seq_cfg_ready``)
+                                     -21.7
+   typical -0.1 to +0.1 -0.1 to +0.1 -60.0 to     0.0 to +2.9  +237.7 (``seq_cfg_ready``)
+                                     -13.9
+   fast    -0.1 to +0.1 0.0 to +0.1  -38.9 to     0.0 to +2.3  +148.9 (``seq_res_valid``)
+                                     -8.8
+   ======= ============ ============ ============ ============ ==========================
+
+The SDC check found the view SDC within 0.1 ps of the project's SDC at
+every port in both modes and on both steppings. In ``func`` 240 port
+slacks were compared and 6 are unconstrained in both sessions, in ``shift``
+242 and 4.
 
 7.5 Limits
 ----------
 
-The model has a single clock-to-output table, the latest path, so its
-output hold is optimistic. In the trial it was so by up to 623 ps at the
-slow corner and 255 ps at the fast corner, at ``seq_res_valid``, and on the
-eighth build by up to 0.41 ns and on the run of record by up to 0.39 ns,
-both at ``seq_cfg_ready``. Hold at the
-block's outputs must therefore be timed in the chip with the netlist and
-SPEF, or with at least that margin. The ``shift`` mode has no model, only its
-SDC. Neither netlist has been run through LVS or equivalence against the
-RTL here, the copied GDS gets no DRC of its own, and the SDC files have not
-been read back in a fresh session. The LEF check reads rectangles only and
-fails on a polygon.
+The early models close the output hold optimism of the single-table model.
+Their tables are exact at the seven loads of the axis and linear between
+them. The block's delay is flat up to the capacitance of its own net and
+rises beyond it, so between two loads the early model can be a few ps
+optimistic, by up to 3.7 ps at the slow corner with the 20 fF of section 3.
+The ``shift`` mode has no model, only its SDC. The SDC views are read back
+at the typical corner only. At another corner the project's SDC picks the
+register nearest that corner's mean clock arrival as reference, while the
+view keeps the typical corner's register. Neither netlist has been run
+through LVS or equivalence against the RTL here, and the copied GDS gets no
+DRC of its own. The LEF check reads rectangles only and fails on a polygon.

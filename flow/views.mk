@@ -20,46 +20,64 @@ ECO_ODB          ?= $(WORK)/results/ihp-sg13g2/acq_engine/eco/6_final.odb
 ECO_GDS          ?= $(ECO_ODB:.odb=.gds)
 STEPPING2_PERIOD ?= 7.187
 
+# The metal change CR-1 on the second stepping, with its GDS beside it.
+PATCHED_ODB      ?= $(WORK)/results/ihp-sg13g2/acq_engine/cr1/6_final.odb
+PATCHED_GDS      ?= $(PATCHED_ODB:.odb=.gds)
+PATCHED_PERIOD   ?= 7.187
+
+VIEW_STEPPINGS = stepping1 stepping2 patched
+
 # ---------------------------------------------------------------- one stepping
 stepping1_odb    = $(STEPPING1_ODB)
 stepping1_gds    = $(STEPPING1_GDS)
 stepping1_period = $(STEPPING1_PERIOD)
+stepping1_source = STEPPING1_ODB
 stepping2_odb    = $(ECO_ODB)
 stepping2_gds    = $(ECO_GDS)
 stepping2_period = $(STEPPING2_PERIOD)
+stepping2_source = ECO_ODB
+patched_odb      = $(PATCHED_ODB)
+patched_gds      = $(PATCHED_GDS)
+patched_period   = $(PATCHED_PERIOD)
+patched_source   = PATCHED_ODB
 
 VIEW_STEPPING ?= stepping1
 VIEW_ODB       = $($(VIEW_STEPPING)_odb)
 VIEW_GDS       = $($(VIEW_STEPPING)_gds)
 VIEW_PERIOD    = $($(VIEW_STEPPING)_period)
+VIEW_SOURCE    = $($(VIEW_STEPPING)_source)
 VIEW_DIR       = $(VIEWS)/$(VIEW_STEPPING)
 
 VIEW_ENV = VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_PERIOD=$(VIEW_PERIOD) \
            PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(RCX_RULES)
 
-.PHONY: views views-stepping1 views-stepping2 view-set view-inputs view-checks view-check-lef view-check-model
+.PHONY: views views-stepping1 views-stepping2 views-patched view-set view-inputs \
+        view-checks view-check-lef view-check-model view-check-sdc
 
-# Both steppings or none: a missing second database stops the target
-# before any view is written.
+# All three databases or none: a missing one stops the target before any
+# view is written.
 views:
-	@$(MAKE) --no-print-directory view-inputs VIEW_STEPPING=stepping2
+	@for stepping in $(VIEW_STEPPINGS); do \
+	  $(MAKE) --no-print-directory view-inputs VIEW_STEPPING=$$stepping || exit 1; \
+	done
 	$(MAKE) --no-print-directory view-set VIEW_STEPPING=stepping1
 	$(MAKE) --no-print-directory view-set VIEW_STEPPING=stepping2
+	$(MAKE) --no-print-directory view-set VIEW_STEPPING=patched
 
-views-stepping1 views-stepping2: views-%:
+views-stepping1 views-stepping2 views-patched: views-%:
 	$(MAKE) --no-print-directory view-set VIEW_STEPPING=$*
 
 view-inputs:
 	@if [ -z "$(VIEW_ODB)" ]; then \
-	  echo "views: no routed database for $(VIEW_STEPPING) (the second stepping's is ECO_ODB)"; exit 1; fi
+	  echo "views: no routed database for $(VIEW_STEPPING) (set $(VIEW_SOURCE))"; exit 1; fi
 	@for file in $(VIEW_ODB) $(VIEW_GDS); do \
-	  if [ ! -f $$file ]; then echo "views: $(VIEW_STEPPING) input $$file does not exist (make eco, or set ECO_ODB)"; exit 1; fi; \
+	  if [ ! -f $$file ]; then echo "views: $(VIEW_STEPPING) input $$file does not exist (set $(VIEW_SOURCE))"; exit 1; fi; \
 	done
 
 # ============================================================================
 # Views of one stepping
 # ============================================================================
-# Each corner's parasitics and model come from a session of their own: with
+# Each corner's parasitics and models come from a session of their own: with
 # several corners loaded, the fast model takes the slow clock-to-output.
 
 view-set: view-inputs
@@ -80,17 +98,23 @@ view-set: view-inputs
 # ============================================================================
 # Checks of one stepping's views
 # ============================================================================
-# CHECK_LEF, CHECK_LIB_DIR and CHECK_CORNERS put another view under test.
+# CHECK_LEF, CHECK_LIB_DIR, CHECK_MIN_LIB, CHECK_SDC_DIR, CHECK_CORNERS and
+# CHECK_MODES put another view under test. CORNER in CHECK_MIN_LIB stands for
+# the corner, and CHECK_MIN_LIB= times the late model alone.
 
 CHECK_LEF     ?= $(VIEW_DIR)/acq_engine.lef
 CHECK_LIB_DIR ?= $(VIEW_DIR)/lib
+CHECK_MIN_LIB ?= $(CHECK_LIB_DIR)/acq_engine_CORNER_min.lib
+CHECK_SDC_DIR ?= $(VIEW_DIR)/sdc
 CHECK_CORNERS ?= $(VIEW_CORNERS)
+CHECK_MODES   ?= $(VIEW_MODES)
 CHECK_DIR     ?= $(VIEW_DIR)/checks
 
 view-checks:
 	status=0; \
 	$(MAKE) --no-print-directory view-check-lef || status=1; \
 	$(MAKE) --no-print-directory view-check-model || status=1; \
+	$(MAKE) --no-print-directory view-check-sdc || status=1; \
 	exit $$status
 
 view-check-lef:
@@ -100,7 +124,8 @@ view-check-lef:
 	status=$$?; tail -n 20 $(CHECK_DIR)/lef.log; exit $$status
 
 # The block's slacks come from the database and the view's SPEF, the model's from
-# one instance of the Liberty cell, both in the func mode.
+# one instance of the Liberty cell, late model with -max and early with -min,
+# both in the func mode.
 view-check-model:
 	mkdir -p $(CHECK_DIR)
 	status=0; for corner in $(CHECK_CORNERS); do \
@@ -110,9 +135,30 @@ view-check-model:
 	    VIEW_SPEF=$(VIEW_DIR)/spef/acq_engine_$$corner.spef VIEW_OUT=$(CHECK_DIR)/block_$$corner.tsv \
 	    $(OPENROAD) -log $(CHECK_DIR)/block_$$corner.log scripts/views_port_timing.tcl || status=1; \
 	  env $$common VIEW_SIDE=model VIEW_LIB=$(abspath $(CHECK_LIB_DIR))/acq_engine_$$corner.lib \
+	    VIEW_MIN_LIB=$(if $(CHECK_MIN_LIB),$(abspath $(subst CORNER,$${corner},$(CHECK_MIN_LIB)))) \
 	    VIEW_NETLIST=$(VIEW_DIR)/acq_engine.v VIEW_OUT=$(CHECK_DIR)/model_$$corner.tsv \
 	    sta -no_init -no_splash -exit scripts/views_port_timing.tcl > $(CHECK_DIR)/model_$$corner.log 2>&1 || status=1; \
 	  $(PYTHON) scripts/views_check_model.py $(CHECK_DIR)/block_$$corner.tsv $(CHECK_DIR)/model_$$corner.tsv \
 	    --directions $(VIEW_DIR)/acq_engine.v --corner $$corner > $(CHECK_DIR)/model_$$corner.txt || status=1; \
-	  tail -n 2 $(CHECK_DIR)/model_$$corner.txt; \
+	  tail -n 5 $(CHECK_DIR)/model_$$corner.txt; \
+	done; exit $$status
+
+# The SDC views are written at the typical corner and read back there: the
+# block with the project's SDC, and the view netlist with the view SDC in a
+# fresh OpenSTA session.
+view-check-sdc:
+	mkdir -p $(CHECK_DIR)
+	status=0; for mode in $(CHECK_MODES); do \
+	  rm -f $(CHECK_DIR)/sdc_block_$$mode.tsv $(CHECK_DIR)/sdc_view_$$mode.tsv; \
+	  common="VIEW_CORNER=typical VIEW_PERIOD=$(VIEW_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(VIEW_DIR)/spef/acq_engine_typical.spef"; \
+	  env $$common VIEW_SIDE=block VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_SDC=constraints/$$mode.sdc \
+	    VIEW_OUT=$(CHECK_DIR)/sdc_block_$$mode.tsv \
+	    $(OPENROAD) -log $(CHECK_DIR)/sdc_block_$$mode.log scripts/views_sdc_timing.tcl || status=1; \
+	  env $$common VIEW_SIDE=view VIEW_NETLIST=$(VIEW_DIR)/acq_engine.v \
+	    VIEW_SDC=$(abspath $(CHECK_SDC_DIR))/acq_engine_$$mode.sdc VIEW_OUT=$(CHECK_DIR)/sdc_view_$$mode.tsv \
+	    sta -no_init -no_splash -exit scripts/views_sdc_timing.tcl > $(CHECK_DIR)/sdc_view_$$mode.log 2>&1 || status=1; \
+	  grep '^FAIL' $(CHECK_DIR)/sdc_view_$$mode.log; \
+	  $(PYTHON) scripts/views_check_sdc.py $(CHECK_DIR)/sdc_block_$$mode.tsv $(CHECK_DIR)/sdc_view_$$mode.tsv \
+	    --mode $$mode > $(CHECK_DIR)/sdc_$$mode.txt || status=1; \
+	  tail -n 2 $(CHECK_DIR)/sdc_$$mode.txt; \
 	done; exit $$status

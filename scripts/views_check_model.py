@@ -15,6 +15,7 @@ TOLERANCE = {
     ("input", "setup"):  (0.010, 0.010),
     ("input", "hold"):   (0.010, 0.010),
     ("output", "setup"): (0.010, 0.150),
+    ("output", "hold"):  (0.010, 0.020),
 }
 
 
@@ -54,7 +55,7 @@ def main():
     failures = []
     compared = 0
     outside = 0
-    hold_out_worst = None
+    extremes = {}
     for key in sorted(set(block) | set(model)):
         port, check = key
         if key not in block or key not in model:
@@ -73,13 +74,8 @@ def main():
             failures.append(f"{port}: not a port of {args.directions}")
             continue
         difference = float(model_slack) - float(block_slack)
-
-        # The model has one clock-to-output table, the latest path, so its
-        # output hold is optimistic by construction. It is reported, not judged.
-        if (direction, check) == ("output", "hold"):
-            if hold_out_worst is None or difference > hold_out_worst[0]:
-                hold_out_worst = (difference, port)
-            continue
+        low, high = extremes.get((direction, check), (difference, difference))
+        extremes[(direction, check)] = (min(low, difference), max(high, difference))
 
         optimistic, pessimistic = TOLERANCE[(direction, check)]
         compared += 1
@@ -89,8 +85,8 @@ def main():
         if verdict == "FAIL":
             outside += 1
 
-    if hold_out_worst:
-        print(f"note {args.corner}: output hold not judged, model up to {hold_out_worst[0]:+.4f} ns optimistic ({hold_out_worst[1]})")
+    for (direction, check), (low, high) in sorted(extremes.items()):
+        print(f"range {args.corner}: {direction} {check} differences {low:+.4f} to {high:+.4f} ns")
     if not compared:
         failures.append("no port was compared")
     for failure in failures:

@@ -26,7 +26,15 @@ if {$side eq "block"} {
   read_db $::env(VIEW_ODB)
   read_spef $::env(VIEW_SPEF)
 } else {
-  read_liberty $::env(VIEW_LIB)
+  # The late model is read with -max and the early one with -min. Without
+  # VIEW_MIN_LIB the late model stands for both, as a single-table model is
+  # read.
+  if {[info exists ::env(VIEW_MIN_LIB)] && $::env(VIEW_MIN_LIB) ne ""} {
+    read_liberty -max $::env(VIEW_LIB)
+    read_liberty -min $::env(VIEW_MIN_LIB)
+  } else {
+    read_liberty $::env(VIEW_LIB)
+  }
   set cell [sta::find_liberty_cell acq_engine]
   if {$cell eq "NULL" || $cell eq ""} {
     puts "FAIL $::env(VIEW_LIB) has no cell acq_engine"

@@ -136,12 +136,14 @@ if {[dict size $pin_antenna]} {
 }
 
 # ---------------------------------------------------------------- netlists
-# Fill, decap, tap and antenna cells have no logic and stay out of the
-# logical netlist. The physical netlist keeps them, with supplies, for LVS.
+# Fill, decap and tap cells have no logic and stay out of the logical
+# netlist. The antenna diodes stay in it, because the SPEF names their pins
+# and a top timed without them loses their capacitance. The physical netlist
+# keeps every cell, with supplies, for LVS.
 set physical_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
         || [string match sg13g2_decap_* [$master getName]]} {
       lappend physical_only [$master getName]
     }

@@ -59,6 +59,8 @@ write_timing_model -library_name acq_engine_$corner -cell_name acq_engine $late_
 # block's earliest arrival, measured here at every load of the table axis.
 # A load on the axis is the model pin's capacitance plus the port's external
 # load, which is what OpenSTA sums at the model's output.
+
+# clock-to-output tables of the late model
 set file [open $late_lib]
 set late_text [read $file]
 close $file
@@ -80,7 +82,9 @@ if {![dict size $outputs]} {
   utl::error FLW 9140 "early model: no clock-to-output table in $late_lib"
 }
 
+# earliest arrival at each load point
 # The writer times with the derates and port loads of the SDC set aside.
+# The slack report brings the arrivals up to date for each point.
 unset_timing_derate
 set points [llength [dict get [lindex [dict values $outputs] 0] axis]]
 for {set point 0} {$point < $points} {incr point} {
@@ -88,36 +92,33 @@ for {set point 0} {$point < $points} {incr point} {
     set load [expr {[lindex [dict get $values axis] $point] - [dict get $values cap]}]
     set_load [expr {max($load, 0.0)}] [get_ports $pin]
   }
-  update_timing
+  report_worst_slack -min -digits 3
 
   dict for {pin values} $outputs {
     set port [get_ports $pin]
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach rf {rise fall} {
-      set earliest ""
-      set paths [$vertex path_iterator $rf min]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock] || $clock ne [dict get $values clock]} continue
-        set arrival [expr {[$path arrival] * 1e9}]
-        if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+      set path [sta::vertex_worst_arrival_path_rf $vertex $rf min]
+      if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) \^} [$path tag] -> clock]
+          || $clock ne [dict get $values clock]} {
+        utl::error FLW 9141 "early model: the earliest $rf arrival at $pin is not from [dict get $values clock]"
       }
-      $paths finish
-      if {$earliest eq ""} {
-        utl::error FLW 9141 "early model: no early path from [dict get $values clock] to $pin"
-      }
+      set earliest [expr {[$path arrival] * 1e9}]
       dict lappend early($pin) cell_$rf [format %.5f $earliest]
       dict lappend early($pin) ${rf}_transition [format %.5f [get_property $port slew_min_$rf]]
     }
   }
 }
 
+# early copy of the late model
 set pin ""
 set timing_type ""
 set table ""
 set early_text {}
 foreach line [split $late_text \n] {
-  regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set timing_type ""
+  }
   regexp {^\s*timing_type : (\S+);} $line -> timing_type
   regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
   if {[regexp {^library \(} $line]} {
