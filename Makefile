@@ -190,6 +190,7 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-first || status=1; \
 	$(MAKE) --no-print-directory signoff-second || status=1; \
+	$(MAKE) --no-print-directory signoff-m1 || status=1; \
 	exit $$status
 
 # First stepping at 7.405 ns
@@ -255,7 +256,7 @@ own-checks-second:
 
 ci:
 	$(PYTHON) model/test_model.py
-	$(MAKE) --no-print-directory spare-report-test
+	$(MAKE) --no-print-directory spare-report-test cr1-changes-test
 	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/acq_engine.toml --early $(RESULTS)/3_place.odb
@@ -266,3 +267,5 @@ clean:
 include flow/checks.mk
 include flow/eco.mk
 include flow/views.mk
+include flow/cr1.mk
+include flow/metal.mk
