@@ -325,3 +325,44 @@ thirteenth routed database (commit 70a1acb, the run of record) the start
 had no failing endpoint at 7.187 ns; the first round sized up 3 cells
 (3 of 55,936 instances) and signed off with setup +0.133 ns and hold
 +0.054 ns.
+
+7.2 CR-1 by metal only
+----------------------
+
+The grid saturation flag of CR-1 is made on the second stepping's routed
+database with spare cells and wires alone, and it is timed at 7.187 ns.
+The script (``eco/cr1.tcl``, run by ``flow/metal_eco.tcl``) finds every net
+that it joins by tracing from registers that keep their RTL names, and it
+stops before any wire changes if one of them is missing. Synthesis keeps the
+grid adder's clamp and the first-update strobe only in inverted form, and
+the loaded bit 18 of ``next_data`` as the inverted data input of the result
+data register's enable gate.
+
+.. table:: Nets of the change, as traced
+
+   ===================================== ===================================================
+   net                                   traced from
+   ===================================== ===================================================
+   clamp, inverted                       the AOI221 that takes ``u_grid.addend_over``
+   stage_valid[4] and first update,      the NAND3 ahead of ``u_grid.value_first``'s load
+   inverted
+   stage_valid[4], inverted              the inverter on ``u_grid.stage_valid[4]``
+   next_data[18], inverted               input A1 of the AOI21 enable gate of
+                                         ``u_link.seq_res_data[18]``
+   tx_index == 9                         the select of word 9 bit 17 (``u_link.result_restart``)
+   ===================================== ===================================================
+
+The full cluster nearest the grid unit's control registers gives the flag
+flop and three gates: a NOR2 forms clamp and stage_valid[4], an AOI21 adds
+the flag held outside a first update, and an inverter drives the flop's D.
+The flop takes the clock leaf of ``u_grid.value_first``, which keeps a free
+load, the nearest reset net of ``clk_acq`` with a free load and the nearest
+scan enable net with one. It enters the grid unit's chain just ahead of
+``u_grid.value_first``, on the same leaf, so the hop into it and the hop
+out of it keep their clock arrival. The cluster's ``sg13g2_buf_4`` drives
+the flag to the link. There an inverter and an AOI21 of the cluster nearest
+``u_link.seq_res_data[18]`` form the inverted bit
+``~(next_data[18] | flag & tx_index == 9)``, which takes the place of the
+enable gate's data input. ``tx_load`` on the gate's other inputs is left as
+it is, so a held word stays held and the ``seq_res_ready`` path keeps its
+length. No cell is added, removed, moved or resized, and the fill stays.

@@ -102,14 +102,16 @@ def load(path, folder):
 
 # ---------------------------------------------------------------- comparison
 def spares_used(cells, net_table):
-    """Spare cells with a pin on a net that reaches outside their own cluster."""
+    """Spare cells, tie cells aside, with a pin on a net that no tie cell of theirs drives."""
     used = set()
-    for name, (pins, _) in net_table.items():
-        owners = {SPARE.match(inst)[1] if SPARE.match(inst) else None for inst, _ in pins}
-        if len(owners) < 2:
+    for name, (pins, body) in net_table.items():
+        if re.search(r"\+\s+USE\s+(POWER|GROUND)", body):
             continue
+        ties = {SPARE.match(inst)[1] for inst, _ in pins
+                if SPARE.match(inst) and cells.get(inst, ("",))[0].startswith("sg13g2_tie")}
         for inst, _ in pins:
-            if SPARE.match(inst):
+            found = SPARE.match(inst)
+            if found and found[1] not in ties and not cells.get(inst, ("",))[0].startswith("sg13g2_tie"):
                 used.add(inst)
     return {inst: cells[inst][0] for inst in used if inst in cells}
 

@@ -1,0 +1,347 @@
+# ============================================================================
+# cr1.tcl
+# Grid saturation flag by metal only
+# ============================================================================
+
+# Sourced by flow/metal_eco.tcl on a copy of the second stepping's routed
+# database. Every net is found by tracing from registers that keep their RTL
+# names, and the script stops before any wire changes if one is missing.
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+
+proc stop {message} {
+  utl::error FLW 9320 "CR-1 cannot be made by metal alone: $message"
+}
+
+# ---------------------------------------------------------------- netlist helpers
+proc plain {name} { return [string map {\\ {}} $name] }
+
+proc master_of {inst} { return [[$inst getMaster] getName] }
+
+# The one flop named as the register, followed by Yosys's cell suffix
+proc register {name} {
+  set found {}
+  set prefix "$name\$"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [plain [$inst getName]]]
+        && [$inst findITerm SCD] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} { stop "register $name matches [llength $found] flops" }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { stop "[$inst getName]/$pin is on no net" }
+  return [$iterm getNet]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} { return [regexp {^sg13g2_(buf|dlygate)} [master_of $inst]] }
+
+# The net at the root of a buffer tree, and every net of the tree
+proc buffer_root {net} {
+  set inst [driver $net]
+  while {$inst ne "NULL" && [is_buffer $inst]} {
+    set net [pin_net $inst A]
+    set inst [driver $net]
+  }
+  return $net
+}
+
+proc buffer_tree {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] && [is_buffer $inst]} { lappend nets [pin_net $inst X] }
+    }
+  }
+  return $nets
+}
+
+# Loads of a net that are not buffers, as {instance pin} pairs
+proc logic_loads {root} {
+  set found {}
+  foreach net [buffer_tree $root] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [is_buffer $inst]} continue
+      lappend found [list $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc um {value} { return [format %.0f [expr {$value / double($::dbu)}]] }
+
+# The net of a list with a free load (the kit's fanout limit is 8) whose
+# nearest pin lies closest to a point
+proc nearest_free {nets point what} {
+  set best NULL
+  set best_distance ""
+  foreach net $nets {
+    if {[load_count $net] >= 8} continue
+    foreach iterm [$net getITerms] {
+      set here [distance [centre [$iterm getInst]] $point]
+      if {$best_distance eq "" || $here < $best_distance} {
+        set best $net
+        set best_distance $here
+      }
+    }
+  }
+  if {$best eq "NULL"} { stop "no $what net with a free load" }
+  utl::info FLW 9321 "$what: [$best getName], [load_count $best] loads, [um $best_distance] um away"
+  return $best
+}
+
+# Spare gates and their tie nets are dont_touch, which forbids rewiring, so
+# the mark is lifted for the edit and set again at the end.
+set ::untouched_insts [dict create]
+set ::untouched_nets [dict create]
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { stop "[$inst getName] has no pin $pin" }
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    dict set ::untouched_insts [$inst getName] 1
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    if {[$old isDoNotTouch]} {
+      $old setDoNotTouch 0
+      dict set ::untouched_nets [$old getName] 1
+    }
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc touch_again {} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $::untouched_insts] { [$block findInst $name] setDoNotTouch 1 }
+  foreach name [dict keys $::untouched_nets] { [$block findNet $name] setDoNotTouch 1 }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType SIGNAL
+  return $net
+}
+
+# An unused full cluster still has its flop on its own tie cells.
+proc nearest_cluster {point} {
+  set best ""
+  set best_distance ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(spare_f[0-9]+)_flop0$} [$inst getName] -> prefix]} continue
+    if {![string match ${prefix}_* [[driver [pin_net $inst D]] getName]]} continue
+    set here [distance [centre $inst] $point]
+    if {$best_distance eq "" || $here < $best_distance} {
+      set best $prefix
+      set best_distance $here
+    }
+  }
+  if {$best eq ""} { stop "no unused full cluster" }
+  utl::info FLW 9322 "cluster $best, [um $best_distance] um from the logic it joins"
+  return $best
+}
+
+proc spare {prefix role} {
+  set inst [[ord::get_db_block] findInst ${prefix}_$role]
+  if {$inst eq "NULL"} { stop "spare ${prefix}_$role missing" }
+  return $inst
+}
+
+# The one logic load of a net on a cell of a kind, at a pin. With several
+# allowed, the first by name is taken.
+proc load_on {root pattern pin what {several 0}} {
+  set found [dict create]
+  foreach load [logic_loads $root] {
+    lassign $load inst name
+    if {$name eq $pin && [regexp $pattern [master_of $inst]]} { dict set found [$inst getName] $inst }
+  }
+  if {[dict size $found] == 0 || ([dict size $found] > 1 && !$several)} {
+    stop "$what: [dict size $found] loads of [$root getName] match"
+  }
+  return [dict get $found [lindex [lsort [dict keys $found]] 0]]
+}
+
+# Whether a net's fan-in cone, within some gates, reaches another net
+proc reaches {net target depth} {
+  set net [buffer_root $net]
+  if {$net eq $target} { return 1 }
+  set inst [driver $net]
+  if {$depth == 0 || $inst eq "NULL" || [$inst findITerm SCD] ne "NULL"} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    if {[reaches [$iterm getNet] $target [expr {$depth - 1}]]} { return 1 }
+  }
+  return 0
+}
+
+proc expect_driver {net pattern what} {
+  set inst [driver [buffer_root $net]]
+  if {$inst eq "NULL" || ![regexp $pattern [master_of $inst]]} {
+    stop "$what: [$net getName] is not driven by $pattern"
+  }
+  return $inst
+}
+
+# ============================================================================
+# Trace
+# ============================================================================
+# Grid unit: the clamp of the adder, the first-update strobe and the update
+# strobe. Synthesis keeps the clamp and the strobe only inverted.
+set value_first  [register u_grid.value_first]
+set stage_valid  [register {u_grid.stage_valid[4]}]
+set addend_over  [register u_grid.addend_over]
+
+set clamp_gate [load_on [pin_net $addend_over Q] {^sg13g2_a221oi} C1 "grid clamp"]
+set clamp_n    [pin_net $clamp_gate Y]
+
+set first_load [expect_driver [pin_net $value_first D] {^sg13g2_o21ai} "value_first load"]
+set first_gate [expect_driver [pin_net $first_load B1] {^sg13g2_nand3} "first-update strobe"]
+set first_n    [pin_net $first_gate Y]
+set strobe [buffer_root [pin_net $stage_valid Q]]
+if {![reaches $first_n $strobe 3]} {
+  stop "first-update strobe [$first_n getName] does not depend on stage_valid\[4\]"
+}
+
+set strobe_inverter [load_on $strobe {^sg13g2_inv} A "stage_valid\[4\] inverted" 1]
+set strobe_n [pin_net $strobe_inverter Y]
+
+# Link: the loaded bit 18 of next_data, inverted, on the data side of the
+# result data register's load enable, and the word-9 select, found as the
+# select of word 9 bit 17 (result_restart).
+set result_bit   [register {u_link.seq_res_data[18]}]
+set enable_gate  [expect_driver [pin_net $result_bit D] {^sg13g2_a21oi} "seq_res_data\[18\] load enable"]
+set hold_gate    [expect_driver [pin_net $enable_gate B1] {^sg13g2_nor2} "seq_res_data\[18\] hold term"]
+set hold_pins    [list [buffer_root [pin_net $hold_gate A]] [buffer_root [pin_net $hold_gate B]]]
+if {[buffer_root [pin_net $result_bit Q]] ni $hold_pins} {
+  stop "the hold term of seq_res_data\[18\] does not take its own output"
+}
+set next_data_n  [pin_net $enable_gate A1]
+
+set restart   [register u_link.result_restart]
+set word9_use [load_on [pin_net $restart Q] {^sg13g2_a22oi} A2 "word 9 bit 17 select"]
+set word9     [buffer_root [pin_net $word9_use A1]]
+expect_driver $word9 {^sg13g2_inv} "word-9 select"
+
+foreach {name net} [list clamp_n $clamp_n first_update_n $first_n stage_valid_n $strobe_n \
+                      next_data_18_n $next_data_n word_9 $word9] {
+  utl::info FLW 9323 "traced $name: [$net getName]"
+}
+
+# ============================================================================
+# Spares
+# ============================================================================
+# The flag flop shares value_first's clock leaf and chain hop, so its
+# cluster is the one nearest value_first.
+set grid_cluster [nearest_cluster [centre $value_first]]
+set link_cluster [nearest_cluster [centre $result_bit]]
+if {$grid_cluster eq $link_cluster} { stop "one cluster for the grid and the link" }
+set flag       [spare $grid_cluster flop0]
+set load_gate  [spare $grid_cluster nor0]
+set keep_gate  [spare $grid_cluster aoi]
+set next_gate  [spare $grid_cluster inv0]
+set flag_drive [spare $grid_cluster buf]
+set data_inv   [spare $link_cluster inv0]
+set data_gate  [spare $link_cluster aoi]
+set here [centre $flag]
+
+# Clock, reset and scan enable: a leaf of the grid unit's gated clock, the
+# reset tree of clk_acq and the scan_en tree, each with a free load.
+set leaf [pin_net $value_first CLK]
+if {[load_count $leaf] >= 8} { stop "leaf clock net [$leaf getName] has no free load" }
+utl::info FLW 9321 "grid leaf clock: [$leaf getName], [load_count $leaf] loads, [um [distance [centre $value_first] $here]] um away"
+
+set reset_nets [dict create]
+set scan_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_grid.* [$inst getName]] || [$inst findITerm SCD] eq "NULL"} continue
+  set reset [pin_net $inst RESET_B]
+  if {![string match sg13g2_tie* [master_of [driver $reset]]]} { dict set reset_nets [$reset getName] $reset }
+  set scan [pin_net $inst SCE]
+  dict set scan_nets [$scan getName] $scan
+}
+proc by_name {nets} {
+  set sorted {}
+  foreach name [lsort [dict keys $nets]] { lappend sorted [dict get $nets $name] }
+  return $sorted
+}
+set reset [nearest_free [by_name $reset_nets] $here "clk_acq reset"]
+set scan_enable [nearest_free [by_name $scan_nets] $here "scan enable"]
+
+# Chain hop: the flag flop goes in ahead of value_first, on its leaf.
+set scan_input [pin_net $value_first SCD]
+
+# ============================================================================
+# Wires
+# ============================================================================
+# The flag loads clamp & stage_valid[4] | flag & ~(stage_valid[4] & first).
+set flag_q      [new_net u_grid.grid_saturated]
+set load_clamp  [new_net cr1_load_clamp]
+set flag_keep_n [new_net cr1_flag_next_n]
+set flag_next   [new_net cr1_flag_next]
+set flag_link   [new_net cr1_flag_link]
+
+connect $load_gate A $strobe_n
+connect $load_gate B $clamp_n
+connect $load_gate Y $load_clamp
+connect $keep_gate A1 $flag_q
+connect $keep_gate A2 $first_n
+connect $keep_gate B1 $load_clamp
+connect $keep_gate Y $flag_keep_n
+connect $next_gate A $flag_keep_n
+connect $next_gate Y $flag_next
+
+connect $flag D $flag_next
+connect $flag CLK $leaf
+connect $flag RESET_B $reset
+connect $flag SCE $scan_enable
+connect $flag SCD $scan_input
+connect $flag Q $flag_q
+connect $value_first SCD $flag_q
+
+connect $flag_drive A $flag_q
+connect $flag_drive X $flag_link
+
+# Word 9 bit 18: the enable gate takes ~(next_data[18] | flag & word 9).
+set next_data [new_net cr1_next_data_18]
+set next_data_new_n [new_net cr1_next_data_18_n]
+connect $data_inv A $next_data_n
+connect $data_inv Y $next_data
+connect $data_gate A1 $flag_link
+connect $data_gate A2 $word9
+connect $data_gate B1 $next_data
+connect $data_gate Y $next_data_new_n
+connect $enable_gate A1 $next_data_new_n
+
+touch_again
+utl::info FLW 9324 "CR-1: flag on [$flag getName], grid gates of $grid_cluster, link gates of $link_cluster"
