@@ -1,0 +1,61 @@
+==========================================
+Run Record: CR-1 Grid Saturation by Metal
+==========================================
+
+.. ============================================================================
+.. cr1_metal.rst
+.. CR-1 made on the routed second stepping
+.. ============================================================================
+
+1 Change
+========
+
+CR-1 sets RESULT word 9 bit 18 when the reported block clamped a grid cell
+at 65535. The RTL change is ``eco/cr1_function.patch``, applied by
+``make cr1-source`` to a copy, and the layout change is ``eco/cr1.tcl``,
+run by ``flow/metal_eco.tcl`` on a copy of the second stepping's routed
+database (design description, section 7.2). The patched copy's own tests
+ran first (``make cr1-tests cr1-mutants``, 4 threads):
+
+.. table:: Own tests of the patched copy
+
+   ================================================ ==========================
+   test                                             result
+   ================================================ ==========================
+   12 bench runs on the patched RTL                 12 pass
+   ``saturation`` and ``saturation_hold`` on the    both fail, as they must
+   release 1.1 RTL                                  (``block 1 result word 9
+                                                    is 10700001, expected
+                                                    10740001``)
+   hand-written mutants of the new lines            8 of 8 caught
+   ================================================ ==========================
+
+``saturation_hold`` holds ``seq_res_ready`` low across words 8 and 9 of a
+result with the flag set. It alone catches the flag put beside the load
+enable (``seq_res_data changed from 000898f1 to 000c98f1 while held by
+seq_res_ready low``). Note that the bench's twelve runs take about 52 s
+together, over the 40 s that the sign-off guide sets for all runs, because
+a run that shows the flag set and then cleared needs three blocks.
+
+2 Rehearsal
+===========
+
+The change was first made on a copy of the thirteenth run's second stepping
+(commit 70a1acb), into which a timing ECO round of the flow had placed and
+routed two full clusters, since that base has no spares. The first attempt
+stopped before routing::
+
+   [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance spare_f0_nor0
+
+The script now lifts ``dont_touch`` from the spares and tie nets that it
+rewires and sets it again afterwards. The second attempt traced every net,
+used 7 spares (1 flop, 1 NOR2, 2 inverters, 2 AOI21, 1 buffer), changed
+28 nets and routed them in 325 s with no violation. Its sign-off with
+``signoff/acq_engine_m1.toml`` passed every check but ``record`` (the
+rehearsal had no row in ``runs/signoff.csv``), with setup +0.085 ns and
+hold +0.054 ns at 7.187 ns, equiv and rtl against the patched RTL, frozen
+(ports, base layers, pins, pin order, outline, clock tree) with no cell
+added, removed, resized or moved, and 25 nets rerouted. On the thirteenth
+run's own database, which has no spare, the script stops with::
+
+   [ERROR FLW-9320] CR-1 cannot be made by metal alone: no unused full cluster
