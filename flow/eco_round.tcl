@@ -92,7 +92,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Flops, macros and every cell that drives a clock net stay as they are. The
 # round's script sees them as dont_touch, and any change is an error below.
 set protected [dict create]
+set touched_before [dict create]
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} { dict set touched_before [$inst getName] 1 }
   set master [$inst getMaster]
   set reason ""
   if {[$master isBlock]} {
@@ -264,6 +266,13 @@ utl::info FLW 9208 "round routed with $rounds antenna rounds in [expr {[clock se
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# The protection is the round's own: cells leave it as they came, so that
+# spare flops stay free for a later change.
+foreach name [dict keys $protected] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && ![dict exists $touched_before $name]} { $inst setDoNotTouch 0 }
+}
 write_db $results/6_1_fill.odb
 write_sdc $results/6_1_fill.sdc
 utl::info FLW 9209 "ECO round done"
