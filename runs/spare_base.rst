@@ -78,3 +78,23 @@ to 292 um from the nearest cluster of either kind and 412 um from a full
 cluster, which the plan does not bound. The placement legalised the spares
 with a maximum displacement of 143.6 um and 4% more wire length, as without
 them.
+
+3 Second stepping
+=================
+
+The fourteenth run's second stepping signed off after one timing ECO round
+(SIGNOFF PASS, 29 checks, setup +0.104 ns and hold +0.074 ns at 7.187 ns,
+4 cells resized and 2 moved, 5 of 57,438 instances touched, or 0.01%).
+Spares are not counted as touched, and none was touched. Its own spare
+report failed on all 150 spare flops:
+
+.. code-block:: text
+
+   FAIL spare_f5_flop0 is dont_touch, which stops the tree builder
+   FAIL spare_f5_flop1 is dont_touch, which stops the tree builder
+   spare report: FAIL
+
+The ECO round marks every flop, macro and clock cell ``dont_touch`` to
+protect them from its edits and wrote the database with the marks in place.
+The round now clears the marks it set before it writes the database
+(commit bc5e071), so a later change finds the spare flops free.
