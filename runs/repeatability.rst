@@ -79,11 +79,34 @@ a global route of the thirteenth run's tree at 3 threads wrote the same DEF
 as the one at 8 threads. The tree stage was also run four times on one
 input, twice with address randomisation switched off, and gave one file.
 
-4 Open
-======
+4 Two clean runs of the fixed flow
+==================================
 
-Detailed routing and the later stages were not compared in these trials.
-The base of release 1.2 is built twice from clean clones at 8 threads, and
-the comparison of those two runs stage by stage is in section 5 once both
-have finished. A difference between machines that remains with identical
-inputs is not explained here.
+The fourteenth run (commit 198804a) and the fifteenth run (commit 11eb9e6,
+whose changes after 198804a lie outside the inputs of every stage of the
+base and of the timing ECO) are clean clones built with ``make signoff`` at
+8 threads. Every stage output was compared as a file.
+
+.. table:: Stage outputs of the fourteenth and fifteenth runs
+
+   ===================================== =====================================
+   stage output                          file
+   ===================================== =====================================
+   ``1_2_yosys.v`` to ``4_cts.odb``      equal
+   ``5_1_grt.odb``                       differs in bytes, DEF equal
+   ``route.guide``                       equal
+   ``5_2_route.odb``, ``5_3_fillcell``   equal
+   ``5_4_hold_func``, ``5_4_hold_shift`` equal
+   ``5_route.odb``, ``6_final.odb``      equal
+   ``6_final.v``, ``6_final.def``        equal
+   ``6_final.gds``                       differs only in the dates of its
+                                         BGNLIB and 316 BGNSTR records
+   SPEF files                            differ only in the ``*DATE`` line
+   ===================================== =====================================
+
+The global route database differs in bytes that its DEF, its guides, its
+gcell usage and its object ids do not show, and the detailed router then
+wrote the same database from it, so the first stepping of both runs signed
+off with the same figures. A clean rebuild on another machine has not been
+compared since the fix, so a difference between machines with identical
+inputs is neither seen nor excluded.

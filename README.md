@@ -10,44 +10,40 @@ the code-Doppler slip, transformed by a 32-point Doppler FFT and added as
 power into a 128 x 32 noncoherent grid, whose eight strongest cells are
 reported. The block holds 15 SRAM macros and was planned at about 32,000
 logic cells. The synthesized netlist has 48,018 cells (38,209 logic cells and
-6,011 registers), and the routed block 55,936 placed instances with
-901,846 um2 of cell area (sign-off of the run of record, figures `synth_cells`,
-`logic_cells`, `registers`, `placed_cells` and `cell_area_um2`).
+6,011 registers). The routed base of release 1.2 has 57,438 placed
+instances, 1,387 of them spare cells, and 924,074 um2 of cell area
+(sign-off of the run of record, figures `synth_cells`, `logic_cells`,
+`registers`, `placed_cells` and `cell_area_um2`).
 
 ![routed layout](runs/routed.png)
 
-The picture is the second stepping's routed GDS of the run of record (thirteenth run).
+The picture is the routed GDS of the CR-1 layout of the run of record (@@RUN@@).
 
 ## Status
 
-The RTL was frozen at commit 7af651a and changed once since, in commit
-fc22763 (fill lanes reset; design description, section 2).
+The RTL in `rtl/` was frozen at commit 7af651a and changed once since, in
+commit fc22763 (fill lanes reset; design description, section 2). CR-1 is a
+patch on a copy of it (`eco/cr1_function.patch`).
 
-- **First stepping, 7.405 ns (135.036 MHz): SIGNOFF PASS.** `signoff run
-  signoff/acq_engine.toml` on the thirteenth routed database.
-- **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** after one timing ECO
-  round that touched 3 of 55,936 instances (0.01%). `signoff run
-  signoff/acq_engine_s2.toml` on the round's database.
-- **Release 1.1: commit 76fd6a8, tag v1.1.** The run of record is one
-  `make signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean
-  clone of commit 70a1acb (the thirteenth run), which built both steppings
-  from the RTL, the ECO included, and signed both off. `signoff run --release`
-  then passed on both configurations on that build, with the locked limits
-  compared: SIGNOFF PASS, 30 checks for `acq_engine` and 31 for `acq_engine_s2`
-  (`runs/release_1.1.txt`). Commits after 70a1acb
-  change only documents, run records, `runs/signoff.csv` and
-  `signoff/pending`. `make signoff` itself ended with status 2, because the
-  own clock report misses the register skew, the one open item below.
-- Release 1.0 (commit 432ac47, tag v1.0) was signed off on the eighth build,
-  which was not one clean `make signoff`; it is superseded.
-
-A rebuild of the eighth database's flow (ninth run) had missed clock-pin
-slew and cell slew by under 3%. Both causes were found and given margin in
-the flow (run record "closure of the first stepping", section 8): a register
-cut off from its leaf clock buffer by an SRAM, and the scan-enable tree left
-out of the slew repair by its case analysis. Three clean runs with these
-fixes (tenth and eleventh of commit 46f96cb, thirteenth of 70a1acb) signed
-off the first stepping, and the tenth and thirteenth both steppings.
+- **First stepping, 7.405 ns (135.036 MHz), function of release 1.1:
+  SIGNOFF PASS** with `signoff/acq_engine.toml`, on a base that carries
+  75 full and 8 gate-only spare clusters.
+- **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** with
+  `signoff/acq_engine_s2.toml` after one timing ECO round that touched
+  5 of 57,438 instances (0.01%, spares not counted and none touched).
+- **CR-1, grid saturation flag, by metal only at 7.187 ns: @@M1_VERDICT@@**
+  with `signoff/acq_engine_m1.toml`: 7 spare cells used, no cell added,
+  removed, moved or resized, base layers, pins and clock tree frozen from
+  the second stepping (the flag flop listed), `equiv` and `rtl` against the
+  patched RTL.
+- **Release 1.2: @@RELEASE@@.**
+- Release 1.1 (commit 76fd6a8, tag v1.1) signed off both steppings of the
+  base without spares on the thirteenth run, and release 1.0 (commit
+  432ac47, tag v1.0) on the eighth build. Both are superseded. Release 1.1
+  is rebuilt from its tag with `git checkout v1.1` and `make signoff` in a
+  clean clone. Its flow still removed the SRAM tie cells in address order,
+  so its figures vary a little between rebuilds (run record
+  "repeatability of clean runs").
 
 The outline was fixed at RTL freeze and is held by the locked limits.
 
@@ -56,54 +52,83 @@ The outline was fixed at RTL freeze and is held by the locked limits.
 | die | 2478.72 x 1558.62 | 3.863 mm2 |
 | core | 2458.56 x 1538.46 (1.598:1) | 3.782 mm2 |
 
-Targets against measured figures, from the run of record unless another run
-is named. Slack is the worst over both modes, setup at the slow corner and
-hold at the fast corner.
+Targets against measured figures of the run of record. Slack is the worst
+over both modes, setup at the slow corner and hold at the fast corner.
 
-| target | limit | first stepping (7.405 ns) | second stepping (7.187 ns) |
+| target | limit | first stepping (7.405 ns) | second stepping (7.187 ns) | CR-1 (7.187 ns) |
+|---|---|---|---|---|
+| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.207 ns | +0.104 ns | @@M1_SETUP@@ |
+| hold slack, both modes | 0 | +0.074 ns | +0.074 ns | @@M1_HOLD@@ |
+| `clk_smp` period | 15.273 ns | met | met | met |
+| shift mode, both tester clocks | 40 ns | setup +4.802 ns | met | met |
+| sequencer link and snapshot budgets | 65% and 45% of the period outside | met (sdc, constrained) | met | met |
+| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | routing passes | routing passes |
+| outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 | frozen | frozen |
+| cycles per period x butterflies | at most 25,000 | 22,272 x 1 | same RTL | same |
+| cycles added per block | at most 4,500 | 4,162 | same RTL | same |
+| testbench on RTL and both netlists | 10 runs (12 for CR-1) pass | pass | pass | @@M1_BENCH@@ |
+| coverage, lines and branches | 90% | 98.8%, 97.3% | same RTL | @@M1_COV@@ |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same RTL | @@M1_MUT@@ |
+| RTL against netlist | every register paired | pass (rtl, equiv) | pass | pass against the patched RTL |
+| DRC, LVS, antennas, routing | clean | clean | clean | @@M1_DRC@@ |
+| static IR drop | 2% per rail | 0.19% | 0.20% | @@M1_IR@@ |
+| power at the workload | about 100 mW | 79.7 mW | 82.0 mW | @@M1_POWER@@ |
+| clock-pin slew, typical | 150 ps | 45.9 ps | 45.9 ps | @@M1_SLEW@@ |
+| ECO change budget | at most 4% of instances, no new flop | -- | 5 instances (0.01%) | metal only: 0 cells changed, @@M1_NETS@@ nets rerouted |
+| utilization, placed with spares | 53% at the start | 52.68% at the floorplan, 58.0% placed | frozen | frozen |
+| register clock skew (plan) | 150 ps | 280 ps slow, 267 ps fast, missed | frozen tree | frozen tree |
+| SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.02 to 1.13 ns slow, 0.58 to 0.67 ns fast | frozen tree | frozen tree |
+| scan shift through every chain | 8 chains | 6,011 flops pass | @@S2_SCAN@@ | @@M1_SCAN@@ |
+| no unknown control output after reset | four-state | passes | passes | @@M1_XPROP@@ |
+| spares (own report) | kinds complete, reach 150 and 250 um | pass: 75 + 8 clusters, worst 134.7, 137.8 and 243.8 um | @@S2_SPARE@@ | @@M1_SPARE@@ |
+| hand-off views | LEF, early and late Liberty at 3 corners, netlist, SPEF, SDC | @@VIEWS@@ | @@VIEWS@@ | @@VIEWS@@ |
+
+Spares of the base by kind, and what CR-1 used of them:
+
+| kind | per full cluster | in the base | used by CR-1 |
 |---|---|---|---|
-| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.224 ns | +0.133 ns |
-| hold slack, both modes | 0 | +0.054 ns | +0.054 ns |
-| `clk_smp` period | 15.273 ns | met | met |
-| shift mode, both tester clocks | 40 ns | setup +4.743 ns, hold +0.054 ns | setup +4.740 ns, hold +0.054 ns |
-| sequencer link budget | 65% of the period outside | met (sdc, constrained) | met at 7.187 ns |
-| snapshot stream budget | 45% of the period outside | met (sdc, constrained) | met |
-| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | routing passes |
-| outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 | unchanged (frozen) |
-| cycles per period x butterflies | at most 25,000 | 22,272 x 1 | same RTL |
-| cycles added per block | at most 4,500 | 4,162 | same RTL |
-| testbench on RTL and both netlists | 10 runs pass | pass (gatesim 20 of 20 items) | pass |
-| coverage, lines and branches | 90% | 98.8%, 97.3% | same RTL |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same RTL |
-| RTL against netlist | every register paired | pass (rtl, equiv) | pass (equiv against the first stepping) |
-| DRC, LVS, antennas, routing | clean | clean | clean |
-| static IR drop | 2% per rail | 0.19% | 0.20% |
-| power at the workload | about 100 mW | 80.0 mW | 82.3 mW |
-| SRAM pin slew and load, fanout | kit limits | pass (electrical; worst 0.427 of 0.595 ns, 55.0 of 64 fF) | pass |
-| clock-pin slew, typical | 150 ps | 56.8 ps (clocks) | 56.8 ps |
-| ECO change budget | at most 4% of instances, no new flop | -- | 3 instances (0.01%), 6,011 flops |
-| starting utilization | 53% | 52.68% | frozen |
-| register clock skew (plan) | 150 ps | 260 ps slow, 277 ps fast, missed | frozen tree |
-| SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.01 to 1.10 ns slow, 0.60 to 0.69 ns fast | frozen tree |
-| scan shift through every chain | 8 chains | 6,011 flops on 8 chains pass | 6,011 flops on 8 chains pass |
-| no unknown control output after reset | four-state | passes | passes |
-| hand-off views | LEF with antenna values, Liberty at 3 corners, netlists, SPEF, SDC | made, LEF and model checks pass | made, checks pass |
+| `sg13g2_sdfrbpq_1` | 2 | 150 | 1 |
+| `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_inv_1` | 2 each | 166 each | 0, 1, 2 |
+| `sg13g2_a21oi_1`, `sg13g2_o21ai_1` | 1 each | 83 each | 2, 0 |
+| `sg13g2_mux2_1`, `sg13g2_xor2_1`, `sg13g2_buf_4` | 1 each | 83 each | 0, 0, 1 |
+| `sg13g2_tielo`, `sg13g2_tiehi` | 3 and 1 | 241 and 83 | -- |
+
+## Repeatability
+
+Two clean runs of one commit at 8 threads on this machine (fourteenth and
+fifteenth runs) wrote identical databases at every stage, from synthesis
+to the routed and hold-repaired `5_route.odb`; only the dates in the SPEF
+headers differ (run record "repeatability of clean runs"). Up to release
+1.1 the SRAM tie cells were removed in the order of their odb handles,
+which follow the memory addresses of a run, so the layouts of two clean
+runs differed from detailed placement on. Clean rebuilds of release 1.1 on
+this and another machine gave setup slacks between +0.198 and +0.224 ns for
+the first stepping and +0.133 and +0.177 ns for the second, hold slacks
+between +0.054 and +0.058 ns, and cell areas 0.24% apart. No rebuild of the
+fixed flow on another machine has been compared, so a difference between
+machines with identical inputs is not excluded.
 
 ## What is open
 
-The first item is listed in `signoff/pending`; the second is a weakness
-recorded in the documents that it names.
+The first item is listed in `signoff/pending`. The others are weaknesses
+recorded in the documents that they name.
 
-- **Register clock skew** (the plan's target, an own check): 260 ps at the
-  slow corner and 277 ps at the fast corner on the run of record, against
+- **Register clock skew** (the plan's target, an own check): 280 ps at the
+  slow corner and 267 ps at the fast corner on the run of record, against
   150 ps. Three tree structures were tried and recorded; the best reached
   205 and 237 ps (sixth database, run record "clk_acq tree built on compact
   taps"). The spread is between taps, which the tap balance evens only to
   about 0.12 ns at the slow corner before repair and legalisation. Sign-off's
   clock checks (port skew, clock-pin slew) pass.
-- The models' output hold is optimistic by up to 0.39 ns (integration
-  notes, section 7.5), and the surviving mutants are listed in the
-  verification plan.
+- The CR-1 bench's twelve runs take about 52 s together, over the 40 s that
+  the sign-off guide asks for all runs, because the run that shows the flag
+  set and then cleared needs three blocks (run record "CR-1 grid saturation
+  by metal").
+- The early Liberty models can be a few ps optimistic between the load
+  points of their tables (3.7 ps at most at the slow corner), and the SDC
+  views are read back at the typical corner only (integration notes,
+  section 7.5).
+- @@OPEN_EXTRA@@
 
 ## Layout of the repository
 
@@ -112,9 +137,10 @@ recorded in the documents that it names.
 | `rtl/` | SystemVerilog RTL, one module per file, top `acq_engine` |
 | `tb/` | self-checking top-level testbench `acq_engine_tb` |
 | `model/` | bit-exact Python reference model, its tests and the case generator |
-| `tests/cases/` | testbench vectors written by `model/gen_cases.py` |
+| `tests/cases/` | testbench vectors written by `model/gen_cases.py`, the CR-1 cases in `tests/cases/cr1/`, and the bad inputs of the own checks |
 | `tests/unit/` | unit benches with their reference scripts |
 | `constraints/` | SDC of the function and shift modes |
+| `eco/` | timing ECO rounds of the second stepping, the CR-1 patch and its metal change script |
 | `flow/` | OpenROAD-flow-scripts settings and the project's hooks |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
@@ -135,7 +161,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, `signoff run --only lock,design,bench,coverage,mutants`,
+It runs the model tests, the bad cases of the spare report and of the
+metal change count, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, `signoff run --early` on the
 placed database and the floorplan and scan check. `make place`, `make cts`,
 `make route` and `make final` run the flow stage by stage into `build/`, and
@@ -143,16 +170,21 @@ a stage reruns only when the content of its inputs changes.
 
     make signoff
 
-rebuilds from a clean checkout to the GDS of the first stepping, including
-the post-route hold stage, runs `signoff run` whole on it and the own checks
-(`make signoff-first`), then the second stepping (`make signoff-second`):
-each ECO round of `eco/` edits on the sign-off parasitics of its start
-database, is routed incrementally and is signed off whole with
-`signoff/acq_engine_s2.toml`; the next round runs only if it did not pass,
-and the own checks of the second stepping and the change count follow. The
-first stepping took 93 minutes to its verdict on 8 cores in the run of
-record, and the round with its sign-off about 40 minutes. `make views` writes the hand-off views of both
-steppings (integration notes, section "Views"), and `make routed-picture`
+rebuilds from a clean checkout and signs off all three layouts. The first
+stepping is built to GDS, the post-route hold stage included, and signed off
+with `signoff/acq_engine.toml` and the own checks (`make signoff-first`).
+The second stepping follows (`make signoff-second`): each ECO round of
+`eco/` edits on the sign-off parasitics of its start database, is routed
+incrementally and is signed off with `signoff/acq_engine_s2.toml`, and the
+next round runs only if it did not pass. Then `make signoff-m1` applies the
+CR-1 patch to a copy (`make cr1-source`), synthesises the patched RTL as its
+own flow variant (`make cr1-synth`), makes the metal change on a copy of the
+second stepping's database (`make cr1-eco`), signs it off with
+`signoff/acq_engine_m1.toml` and runs its own checks: scan shift, four-state
+reset, the spare report and the metal change count. @@TIMES@@
+`make cr1-tests` and `make cr1-mutants` run the patched copy's own bench
+runs and mutants. `make views` writes the hand-off views of all three
+layouts (integration notes, section "Views"), and `make routed-picture`
 draws the routed layout. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`.
 
 `signoff`'s figures, with the commit and run of each, are in
