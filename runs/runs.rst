@@ -41,6 +41,10 @@ with extracted parasitics.
    46f96cb  routed    7.405        +0.195   0        +0.062   0         0     901,327 um2  closure_first.rst
    70a1acb  routed    7.405        +0.224   0        +0.054   0         0     901,846 um2  closure_first.rst
    70a1acb  ECO rd. 1 7.187        +0.133   0        +0.054   0         0     901,858 um2  eco_rounds.rst
+   70a1acb  CR-1 reh. 7.187        +0.085   0        +0.054   0         0     --           cr1_metal.rst
+   198804a  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  spare_base.rst
+   198804a  ECO rd. 1 7.187        +0.104   0        +0.074   0         0     924,098 um2  spare_base.rst
+   11eb9e6  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  repeatability.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -54,3 +58,8 @@ stepping SIGNOFF PASS, stopped in its ECO round); section 8 of that record.
 The last two rows are the run of record, the thirteenth run: one clean
 ``make signoff`` of commit 70a1acb, SIGNOFF PASS on both steppings (28 and
 29 checks).
+The 70a1acb CR-1 row is the rehearsal of the metal change on a copy of the
+thirteenth run's second stepping with two spare clusters added. The 198804a
+rows are the fourteenth run, the first clean ``make signoff`` of the base
+with spare cells, and the 11eb9e6 rows the fifteenth, whose databases equal
+the fourteenth's at every stage.
