@@ -155,11 +155,11 @@ proc new_net {name} {
 }
 
 # An unused full cluster still has its flop on its own tie cells.
-proc nearest_cluster {point} {
+proc nearest_cluster {point {skip {}}} {
   set best ""
   set best_distance ""
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(spare_f[0-9]+)_flop0$} [$inst getName] -> prefix]} continue
+    if {![regexp {^(spare_f[0-9]+)_flop0$} [$inst getName] -> prefix] || $prefix in $skip} continue
     if {![string match ${prefix}_* [[driver [pin_net $inst D]] getName]]} continue
     set here [distance [centre $inst] $point]
     if {$best_distance eq "" || $here < $best_distance} {
@@ -264,10 +264,20 @@ foreach {name net} [list clamp_n $clamp_n first_update_n $first_n stage_valid_n 
 # The flag flop shares value_first's clock leaf and chain hop, so its
 # cluster is the one nearest value_first.
 set grid_cluster [nearest_cluster [centre $value_first]]
-set link_cluster [nearest_cluster [centre $result_bit]]
-if {$grid_cluster eq $link_cluster} { stop "one cluster for the grid and the link" }
+set link_cluster [nearest_cluster [centre $result_bit] [list $grid_cluster]]
+
+# The clamp gate ends the grid adder's carry chain, the slowest path of the
+# unit. The first metal change took the clamp at that gate's output to the
+# flag cluster 258 um away, and the extra wire (65 fF on an a221oi_1)
+# failed setup by 0.499 ns at 7.187 ns on 11 grid word registers. The clamp
+# is therefore taken from a buffered copy, into a gate of the cluster
+# nearest the clamp gate.
+set clamp_cluster [nearest_cluster [centre $clamp_gate] [list $grid_cluster $link_cluster]]
+set load_gate  [spare $clamp_cluster nor0]
+set clamp_copies [lrange [buffer_tree $clamp_n] 1 end]
+if {![llength $clamp_copies]} { stop "the clamp [$clamp_n getName] has no buffered copy" }
+set clamp_tap [nearest_free $clamp_copies [centre $load_gate] "buffered clamp"]
 set flag       [spare $grid_cluster flop0]
-set load_gate  [spare $grid_cluster nor0]
 set keep_gate  [spare $grid_cluster aoi]
 set next_gate  [spare $grid_cluster inv0]
 set flag_drive [spare $grid_cluster buf]
@@ -312,7 +322,7 @@ set flag_next   [new_net cr1_flag_next]
 set flag_link   [new_net cr1_flag_link]
 
 connect $load_gate A $strobe_n
-connect $load_gate B $clamp_n
+connect $load_gate B $clamp_tap
 connect $load_gate Y $load_clamp
 connect $keep_gate A1 $flag_q
 connect $keep_gate A2 $first_n
@@ -344,4 +354,4 @@ connect $data_gate Y $next_data_new_n
 connect $enable_gate A1 $next_data_new_n
 
 touch_again
-utl::info FLW 9324 "CR-1: flag on [$flag getName], grid gates of $grid_cluster, link gates of $link_cluster"
+utl::info FLW 9324 "CR-1: flag on [$flag getName], grid gates of $grid_cluster and $clamp_cluster, link gates of $link_cluster"
