@@ -281,6 +281,7 @@ set flag       [spare $grid_cluster flop0]
 set keep_gate  [spare $grid_cluster aoi]
 set next_gate  [spare $grid_cluster inv0]
 set flag_drive [spare $grid_cluster buf]
+set data_copy  [spare $link_cluster xor]
 set data_inv   [spare $link_cluster inv0]
 set data_gate  [spare $link_cluster aoi]
 set here [centre $flag]
@@ -347,7 +348,14 @@ set next_data [new_net cr1_next_data_18]
 set next_data_new_n [new_net cr1_next_data_18_n]
 connect $data_inv A $next_data_n
 connect $data_inv Y $next_data
-connect $data_gate A1 $flag_link
+# The flag crosses from the grid to the link on a long wire. Ending it on
+# an AOI21 input (0.24 um2 of gate) broke the Metal4 antenna ratio (235
+# against 200), so it ends on the XOR2's input (0.44 um2), whose other
+# input stays on its tie-low cell.
+set flag_word9 [new_net cr1_flag_word9]
+connect $data_copy A $flag_link
+connect $data_copy X $flag_word9
+connect $data_gate A1 $flag_word9
 connect $data_gate A2 $word9
 connect $data_gate B1 $next_data
 connect $data_gate Y $next_data_new_n

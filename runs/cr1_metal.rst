@@ -59,3 +59,29 @@ added, removed, resized or moved, and 25 nets rerouted. On the thirteenth
 run's own database, which has no spare, the script stops with::
 
    [ERROR FLW-9320] CR-1 cannot be made by metal alone: no unused full cluster
+
+3 Fifteenth run
+===============
+
+The fifteenth run (one clean ``make signoff`` of commit 11eb9e6) made the
+change on its own second stepping. The script traced the same five nets as
+on the thirteenth run, took the flag flop from ``spare_f24`` (47 um from
+``u_grid.value_first``) and the link gates from ``spare_f47``, changed
+28 nets and routed them in 224 s with no violation. Every check of
+``signoff/acq_engine_m1.toml`` passed but one::
+
+   FAIL  slack        41 of 42 items passed, 260 s
+           fail setup/func/slow_1p08V_125C: -0.49859 ns (at least 0), u_grid.addend[1]$_DFFE_PP_/Q to u_grid.word[19]$_DFFE_PP_/D; 11 of 13296 endpoints miss, by 2.037 ns in all
+
+The clamp was taken at the output of the ``sg13g2_a221oi_1`` that ends the
+grid adder's carry chain, the slowest path of the unit, and the wire to
+the flag cluster 258 um away loaded that gate with 65 fF, so its output
+slew reached 1.33 ns and its delay 1.13 ns::
+
+   5   65.4428    1.3282    1.1299    7.5569 ^ _71149_/Y (sg13g2_a221oi_1)
+
+In the rehearsal the added clusters lay next to that gate, which hid the
+load. The script now takes the clamp from the nearest buffered copy of the
+clamp with a free load into the NOR2 of the cluster nearest the clamp gate
+(commit 952e406), so the a221oi_1 keeps its own load. The change was made
+again on the fifteenth run's second stepping with that script.
