@@ -114,11 +114,24 @@ set end_iteration [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ?
 detailed_route -output_drc $reports/6_0_metal_drc.rpt -or_seed $::env(OR_SEED) \
   -droute_end_iter $end_iteration -verbose 1
 
-# Antenna diodes would add cells, so a violation stops the change instead.
+# Antenna diodes would add cells, so violations are mended by layer jumpers
+# alone, and any left stop the change.
+set cells [llength [$block getInsts]]
+set rounds 0
+while {[check_antennas -report_file $reports/6_0_metal_antennas_$rounds.log] && $rounds < 3} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $reports/6_0_metal_drc.rpt -or_seed $::env(OR_SEED) \
+    -droute_end_iter $end_iteration -verbose 1
+  incr rounds
+}
+if {[llength [$block getInsts]] != $cells} {
+  utl::error FLW 9303 "antenna repair changed the cell count from $cells to [llength [$block getInsts]]"
+}
 set violations [check_antennas -report_file $reports/6_0_metal_antennas.log]
 if {$violations} {
-  utl::error FLW 9306 "$violations antenna violations after the metal change"
+  utl::error FLW 9306 "$violations antenna violations after $rounds rounds of jumpers"
 }
+utl::info FLW 9310 "antennas clean after $rounds rounds of jumpers"
 utl::info FLW 9307 "metal change routed in [expr {[clock seconds] - $start}] s"
 
 global_connect
