@@ -282,6 +282,11 @@ set keep_gate  [spare $grid_cluster aoi]
 set next_gate  [spare $grid_cluster inv0]
 set flag_drive [spare $grid_cluster buf]
 set data_copy  [spare $link_cluster xor]
+lassign [centre $flag_drive] grid_x grid_y
+lassign [centre $data_copy] link_x link_y
+set middle_cluster [nearest_cluster [list [expr {($grid_x + $link_x) / 2}] [expr {($grid_y + $link_y) / 2}]] \
+                      [list $grid_cluster $link_cluster $clamp_cluster]]
+set repeater   [spare $middle_cluster buf]
 set data_inv   [spare $link_cluster inv0]
 set data_gate  [spare $link_cluster aoi]
 set here [centre $flag]
@@ -348,12 +353,17 @@ set next_data [new_net cr1_next_data_18]
 set next_data_new_n [new_net cr1_next_data_18_n]
 connect $data_inv A $next_data_n
 connect $data_inv Y $next_data
-# The flag crosses from the grid to the link on a long wire. Ending it on
-# an AOI21 input (0.24 um2 of gate) broke the Metal4 antenna ratio (235
-# against 200), so it ends on the XOR2's input (0.44 um2), whose other
-# input stays on its tie-low cell.
+# The flag crosses from the grid to the link on a long wire. Ended on an
+# AOI21 input (0.24 um2 of gate) it broke the Metal4 antenna ratio (235
+# against 200), and on an XOR2 input (0.44 um2) still reached 204, which
+# layer jumpers did not mend. The wire is therefore cut in two by the
+# buffer of a cluster half way, and ends on the XOR2, whose other input
+# stays on its tie-low cell.
+set flag_relay [new_net cr1_flag_relay]
 set flag_word9 [new_net cr1_flag_word9]
-connect $data_copy A $flag_link
+connect $repeater A $flag_link
+connect $repeater X $flag_relay
+connect $data_copy A $flag_relay
 connect $data_copy X $flag_word9
 connect $data_gate A1 $flag_word9
 connect $data_gate A2 $word9
@@ -362,4 +372,4 @@ connect $data_gate Y $next_data_new_n
 connect $enable_gate A1 $next_data_new_n
 
 touch_again
-utl::info FLW 9324 "CR-1: flag on [$flag getName], grid gates of $grid_cluster and $clamp_cluster, link gates of $link_cluster"
+utl::info FLW 9324 "CR-1: flag on [$flag getName], grid gates of $grid_cluster and $clamp_cluster, repeater of $middle_cluster, link gates of $link_cluster"
