@@ -352,16 +352,22 @@ data register's enable gate.
    tx_index == 9                         the select of word 9 bit 17 (``u_link.result_restart``)
    ===================================== ===================================================
 
-The full cluster nearest the grid unit's control registers gives the flag
-flop and three gates: a NOR2 forms clamp and stage_valid[4], an AOI21 adds
-the flag held outside a first update, and an inverter drives the flop's D.
-The flop takes the clock leaf of ``u_grid.value_first``, which keeps a free
-load, the nearest reset net of ``clk_acq`` with a free load and the nearest
-scan enable net with one. It enters the grid unit's chain just ahead of
-``u_grid.value_first``, on the same leaf, so the hop into it and the hop
-out of it keep their clock arrival. The cluster's ``sg13g2_buf_4`` drives
-the flag to the link. There an inverter and an AOI21 of the cluster nearest
-``u_link.seq_res_data[18]`` form the inverted bit
+The full cluster nearest ``u_grid.value_first`` gives the flag flop, an
+AOI21 that adds the flag held outside a first update, and an inverter that
+drives the flop's D. The NOR2 that forms clamp and stage_valid[4] is taken
+from the cluster nearest the clamp gate, and it reads a buffered copy of the
+clamp. That gate ends the grid adder's carry chain, the slowest path of the
+unit, and a wire from its output to a cluster 258 um away cost 0.499 ns of
+setup at 7.187 ns. The flop takes the clock leaf of ``u_grid.value_first``,
+which keeps a free load, the nearest reset net of ``clk_acq`` with a free
+load and the nearest scan enable net with one. It enters the grid unit's
+chain just ahead of ``u_grid.value_first``, on the same leaf, so the hop
+into it and the hop out of it keep their clock arrival. The flag cluster's
+``sg13g2_buf_4`` drives the flag to the link, and the buffer of the cluster
+half way repeats it, because the undivided wire broke the Metal4 antenna
+ratio at the receiving gate and diodes are cells. At the link an XOR2 with
+one input on its tie-low cell receives it, and an inverter and an AOI21 of
+the cluster nearest ``u_link.seq_res_data[18]`` form the inverted bit
 ``~(next_data[18] | flag & tx_index == 9)``, which takes the place of the
 enable gate's data input. ``tx_load`` on the gate's other inputs is left as
 it is, so a held word stays held and the ``seq_res_ready`` path keeps its

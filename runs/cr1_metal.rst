@@ -84,4 +84,18 @@ In the rehearsal the added clusters lay next to that gate, which hid the
 load. The script now takes the clamp from the nearest buffered copy of the
 clamp with a free load into the NOR2 of the cluster nearest the clamp gate
 (commit 952e406), so the a221oi_1 keeps its own load. The change was made
-again on the fifteenth run's second stepping with that script.
+again on the fifteenth run's second stepping with that script, and it
+stopped before writing a database on an antenna ratio of the flag's long
+wire from the grid to the link, at the AOI21 input that it ended on::
+
+   Layer: Metal4
+     Cumulative area ratio:  235.10
+     Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+Ended on the link cluster's XOR2 (0.44 um2 of gate against 0.24), the wire
+reached 204.36, and three rounds of ``repair_antennas -jumper_only`` left
+that figure as it was (``GRT-0012 Found 1 antenna violations`` in each
+round, no jumper placed). Antenna diodes are cells, which a metal change
+cannot add. The wire is now cut in two by the ``sg13g2_buf_4`` of the full
+cluster nearest its middle, so that neither half is long enough to break
+the ratio.
