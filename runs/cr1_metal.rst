@@ -99,3 +99,40 @@ round, no jumper placed). Antenna diodes are cells, which a metal change
 cannot add. The wire is now cut in two by the ``sg13g2_buf_4`` of the full
 cluster nearest its middle, so that neither half is long enough to break
 the ratio.
+
+4 Change of record
+==================
+
+The fourth attempt, with the script of commit 21e24ae, ran on the fifteenth
+run's second stepping at 8 threads. It took the flag flop and two gates
+from ``spare_f24``, the NOR2 from ``spare_f33`` on a buffered copy of the
+clamp, the repeater from ``spare_f35`` and three gates from ``spare_f47``,
+rewired 11 cells, changed 32 nets and routed them in 301 s with no
+violation and no antenna violation. The table below gives its figures.
+
+.. table:: CR-1 layout at 7.187 ns
+
+   ================================== =============================================
+   figure                             value
+   ================================== =============================================
+   setup slack, hold slack            +0.104 ns, +0.074 ns (as the second stepping)
+   cells added, removed, resized,     0, 0, 0, 0 (frozen ``base_layers``)
+   moved
+   nets rerouted (sign-off)           30
+   spares used                        9: 1 flop, 1 NOR2, 2 inverters, 2 AOI21,
+                                      1 XOR2, 2 buffers
+   power, IR drop                     82.0 mW, 0.20%
+   bench, gatesim                     16 items, 24 of 24
+   coverage, mutants                  98.8% and 97.3%, 28 of 30 and 17 of 20
+   scan shift                         6,012 flops on 8 chains, the flag on chain 6
+   four-state reset                   passes
+   metal change count                 passes (0 cells changed, 9 spares used)
+   ================================== =============================================
+
+``signoff run --release`` passed 30 checks and failed ``record`` alone,
+because the row of ``acq_engine_m1`` in ``runs/signoff.csv`` was written
+by a ``--record`` run of the same layout that ended after it. The own spare
+report fails on the 150 spare flops that the fifteenth run's timing ECO
+round left ``dont_touch`` (run record "base with spare cells", section 3).
+The CR-1 layout was not rebuilt by one clean ``make signoff`` of the final
+script.

@@ -17,7 +17,7 @@ instances, 1,387 of them spare cells, and 924,074 um2 of cell area
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed GDS of the CR-1 layout of the run of record (@@RUN@@).
+The picture is the routed GDS of the CR-1 layout of the run of record (fifteenth run, commit 11eb9e6, CR-1 made again with the script of commit 21e24ae).
 
 ## Status
 
@@ -31,12 +31,26 @@ patch on a copy of it (`eco/cr1_function.patch`).
 - **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** with
   `signoff/acq_engine_s2.toml` after one timing ECO round that touched
   5 of 57,438 instances (0.01%, spares not counted and none touched).
-- **CR-1, grid saturation flag, by metal only at 7.187 ns: @@M1_VERDICT@@**
-  with `signoff/acq_engine_m1.toml`: 7 spare cells used, no cell added,
+- **CR-1, grid saturation flag, by metal only at 7.187 ns: every check of `signoff run --release` passed but `record`**
+  with `signoff/acq_engine_m1.toml`: 9 spare cells used, no cell added,
   removed, moved or resized, base layers, pins and clock tree frozen from
   the second stepping (the flag flop listed), `equiv` and `rtl` against the
   patched RTL.
-- **Release 1.2: @@RELEASE@@.**
+- **Release 1.2: tag v1.2, on the commit that records it.** The base, both steppings and their
+  sign-off come from the fifteenth run, one clean `make signoff NUM_CORES=8
+  SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` of commit 11eb9e6. `signoff run
+  --release` then passed on both with the locked limits compared
+  (SIGNOFF PASS, 30 checks for `acq_engine` and 31 for `acq_engine_s2`,
+  `runs/release_1.2.txt`). In that run the CR-1 change failed setup by
+  0.499 ns, because the clamp was tapped at the last gate of the grid
+  adder. The script was corrected three times (the clamp tap, then twice
+  for the Metal4 antenna ratio of the flag's long wire), and the change of
+  record was made again on the fifteenth run's second stepping with the
+  script of commit 21e24ae (`make cr1-eco` from the checkout, 8 threads).
+  Its `signoff run --release` passed 30 checks and failed only `record`,
+  which a `--record` run of the same layout was writing at the same time
+  (run record "CR-1 grid saturation by metal", section 3). The CR-1 layout
+  of record is therefore not the product of one clean `make signoff`.**
 - Release 1.1 (commit 76fd6a8, tag v1.1) signed off both steppings of the
   base without spares on the thirteenth run, and release 1.0 (commit
   432ac47, tag v1.0) on the eighth build. Both are superseded. Release 1.1
@@ -57,8 +71,8 @@ over both modes, setup at the slow corner and hold at the fast corner.
 
 | target | limit | first stepping (7.405 ns) | second stepping (7.187 ns) | CR-1 (7.187 ns) |
 |---|---|---|---|---|
-| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.207 ns | +0.104 ns | @@M1_SETUP@@ |
-| hold slack, both modes | 0 | +0.074 ns | +0.074 ns | @@M1_HOLD@@ |
+| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.207 ns | +0.104 ns | +0.104 ns |
+| hold slack, both modes | 0 | +0.074 ns | +0.074 ns | +0.074 ns |
 | `clk_smp` period | 15.273 ns | met | met | met |
 | shift mode, both tester clocks | 40 ns | setup +4.802 ns | met | met |
 | sequencer link and snapshot budgets | 65% and 45% of the period outside | met (sdc, constrained) | met | met |
@@ -66,22 +80,22 @@ over both modes, setup at the slow corner and hold at the fast corner.
 | outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 | frozen | frozen |
 | cycles per period x butterflies | at most 25,000 | 22,272 x 1 | same RTL | same |
 | cycles added per block | at most 4,500 | 4,162 | same RTL | same |
-| testbench on RTL and both netlists | 10 runs (12 for CR-1) pass | pass | pass | @@M1_BENCH@@ |
-| coverage, lines and branches | 90% | 98.8%, 97.3% | same RTL | @@M1_COV@@ |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same RTL | @@M1_MUT@@ |
+| testbench on RTL and both netlists | 10 runs (12 for CR-1) pass | pass | pass | pass (bench 16 items, gatesim 24 of 24) |
+| coverage, lines and branches | 90% | 98.8%, 97.3% | same RTL | 98.8%, 97.3% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same RTL | 28 of 30, 17 of 20 |
 | RTL against netlist | every register paired | pass (rtl, equiv) | pass | pass against the patched RTL |
-| DRC, LVS, antennas, routing | clean | clean | clean | @@M1_DRC@@ |
-| static IR drop | 2% per rail | 0.19% | 0.20% | @@M1_IR@@ |
-| power at the workload | about 100 mW | 79.7 mW | 82.0 mW | @@M1_POWER@@ |
-| clock-pin slew, typical | 150 ps | 45.9 ps | 45.9 ps | @@M1_SLEW@@ |
-| ECO change budget | at most 4% of instances, no new flop | -- | 5 instances (0.01%) | metal only: 0 cells changed, @@M1_NETS@@ nets rerouted |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean (drc 0, lvs, antenna, routing pass) |
+| static IR drop | 2% per rail | 0.19% | 0.20% | 0.20% |
+| power at the workload | about 100 mW | 79.7 mW | 82.0 mW | 82.0 mW |
+| clock-pin slew, typical | 150 ps | 45.9 ps | 45.9 ps | 45.9 ps |
+| ECO change budget | at most 4% of instances, no new flop | -- | 5 instances (0.01%) | metal only: 0 cells changed, 30 nets rerouted |
 | utilization, placed with spares | 53% at the start | 52.68% at the floorplan, 58.0% placed | frozen | frozen |
 | register clock skew (plan) | 150 ps | 280 ps slow, 267 ps fast, missed | frozen tree | frozen tree |
 | SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.02 to 1.13 ns slow, 0.58 to 0.67 ns fast | frozen tree | frozen tree |
-| scan shift through every chain | 8 chains | 6,011 flops pass | @@S2_SCAN@@ | @@M1_SCAN@@ |
-| no unknown control output after reset | four-state | passes | passes | @@M1_XPROP@@ |
-| spares (own report) | kinds complete, reach 150 and 250 um | pass: 75 + 8 clusters, worst 134.7, 137.8 and 243.8 um | @@S2_SPARE@@ | @@M1_SPARE@@ |
-| hand-off views | LEF, early and late Liberty at 3 corners, netlist, SPEF, SDC | @@VIEWS@@ | @@VIEWS@@ | @@VIEWS@@ |
+| scan shift through every chain | 8 chains | 6,011 flops pass | 6,011 flops pass | 6,012 flops pass, the flag flop on chain 6 |
+| no unknown control output after reset | four-state | passes | passes | passes |
+| spares (own report) | kinds complete, reach 150 and 250 um | pass: 75 + 8 clusters, worst 134.7, 137.8 and 243.8 um | fails: 150 spare flops left dont_touch by the ECO round (fixed in bc5e071, passes in the sixteenth run) | 9 used; fails as on the second stepping |
+| hand-off views | LEF, early and late Liberty at 3 corners, netlist, SPEF, SDC | made, LEF, model (setup and hold) and SDC checks pass | made, LEF, model (setup and hold) and SDC checks pass | made, LEF, model (setup and hold) and SDC checks pass |
 
 Spares of the base by kind, and what CR-1 used of them:
 
@@ -90,7 +104,7 @@ Spares of the base by kind, and what CR-1 used of them:
 | `sg13g2_sdfrbpq_1` | 2 | 150 | 1 |
 | `sg13g2_nand2_1`, `sg13g2_nor2_1`, `sg13g2_inv_1` | 2 each | 166 each | 0, 1, 2 |
 | `sg13g2_a21oi_1`, `sg13g2_o21ai_1` | 1 each | 83 each | 2, 0 |
-| `sg13g2_mux2_1`, `sg13g2_xor2_1`, `sg13g2_buf_4` | 1 each | 83 each | 0, 0, 1 |
+| `sg13g2_mux2_1`, `sg13g2_xor2_1`, `sg13g2_buf_4` | 1 each | 83 each | 0, 1, 2 |
 | `sg13g2_tielo`, `sg13g2_tiehi` | 3 and 1 | 241 and 83 | -- |
 
 ## Repeatability
@@ -128,7 +142,15 @@ recorded in the documents that they name.
   points of their tables (3.7 ps at most at the slow corner), and the SDC
   views are read back at the typical corner only (integration notes,
   section 7.5).
-- @@OPEN_EXTRA@@
+- The CR-1 layout of record comes from the corrected script run on the
+  fifteenth run's build, not from one clean `make signoff`, and its
+  `--release` run failed `record` as described under Status. The own spare
+  report fails on the fifteenth run's second stepping and CR-1 layout,
+  because the timing ECO round of commit 11eb9e6 left every flop
+  `dont_touch` (150 spare flops among them). The round clears its marks
+  since commit bc5e071, and the sixteenth run, a clean `make signoff` of
+  bc5e071, passed the report on its second stepping; it was stopped before
+  its CR-1 step, which still had the first script.
 
 ## Layout of the repository
 
@@ -181,7 +203,9 @@ CR-1 patch to a copy (`make cr1-source`), synthesises the patched RTL as its
 own flow variant (`make cr1-synth`), makes the metal change on a copy of the
 second stepping's database (`make cr1-eco`), signs it off with
 `signoff/acq_engine_m1.toml` and runs its own checks: scan shift, four-state
-reset, the spare report and the metal change count. @@TIMES@@
+reset, the spare report and the metal change count. In the fifteenth run the first stepping took 77 minutes to its
+verdict on 8 cores, the second stepping 53 minutes more, and the CR-1
+synthesis, change and sign-off about 45 minutes.
 `make cr1-tests` and `make cr1-mutants` run the patched copy's own bench
 runs and mutants. `make views` writes the hand-off views of all three
 layouts (integration notes, section "Views"), and `make routed-picture`
