@@ -129,9 +129,10 @@ violation and no antenna violation. The table below gives its figures.
    metal change count                 passes (0 cells changed, 9 spares used)
    ================================== =============================================
 
-``signoff run --release`` passed 30 checks and failed ``record`` alone,
-because the row of ``acq_engine_m1`` in ``runs/signoff.csv`` was written
-by a ``--record`` run of the same layout that ended after it. The own spare
+``signoff run --record`` gave SIGNOFF PASS with 30 checks. A
+``signoff run --release`` beside it passed 30 checks and failed ``record``
+alone, because that row of ``runs/signoff.csv`` was not yet written, and
+run again afterwards it gave SIGNOFF PASS with 31 checks. The own spare
 report fails on the 150 spare flops that the fifteenth run's timing ECO
 round left ``dont_touch`` (run record "base with spare cells", section 3).
 The CR-1 layout was not rebuilt by one clean ``make signoff`` of the final

@@ -31,7 +31,7 @@ patch on a copy of it (`eco/cr1_function.patch`).
 - **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** with
   `signoff/acq_engine_s2.toml` after one timing ECO round that touched
   5 of 57,438 instances (0.01%, spares not counted and none touched).
-- **CR-1, grid saturation flag, by metal only at 7.187 ns: every check of `signoff run --release` passed but `record`**
+- **CR-1, grid saturation flag, by metal only at 7.187 ns: SIGNOFF PASS**
   with `signoff/acq_engine_m1.toml`: 9 spare cells used, no cell added,
   removed, moved or resized, base layers, pins and clock tree frozen from
   the second stepping (the flag flop listed), `equiv` and `rtl` against the
@@ -47,9 +47,10 @@ patch on a copy of it (`eco/cr1_function.patch`).
   for the Metal4 antenna ratio of the flag's long wire), and the change of
   record was made again on the fifteenth run's second stepping with the
   script of commit 21e24ae (`make cr1-eco` from the checkout, 8 threads).
-  Its `signoff run --release` passed 30 checks and failed only `record`,
-  which a `--record` run of the same layout was writing at the same time
-  (run record "CR-1 grid saturation by metal", section 3). The CR-1 layout
+  Its `signoff run --record` gave SIGNOFF PASS (30 checks). A
+  `signoff run --release` started beside it passed 30 checks and failed
+  only `record`, whose row that run was still writing; run again once the row was in, `signoff run --release` gave SIGNOFF PASS with 31 checks
+  (run record "CR-1 grid saturation by metal", section 4). The CR-1 layout
   of record is therefore not the product of one clean `make signoff`.**
 - Release 1.1 (commit 76fd6a8, tag v1.1) signed off both steppings of the
   base without spares on the thirteenth run, and release 1.0 (commit
