@@ -144,8 +144,7 @@ recorded in the documents that they name.
   views are read back at the typical corner only (integration notes,
   section 7.5).
 - The CR-1 layout of record comes from the corrected script run on the
-  fifteenth run's build, not from one clean `make signoff`, and its
-  `--release` run failed `record` as described under Status. The own spare
+  fifteenth run's build, not from one clean `make signoff` (Status above). The own spare
   report fails on the fifteenth run's second stepping and CR-1 layout,
   because the timing ECO round of commit 11eb9e6 left every flop
   `dont_touch` (150 spare flops among them). The round clears its marks
