@@ -124,7 +124,8 @@ databases are given in the table below, with their paths under the flow's
 
 The GDS of the second and third database is taken from beside it unless
 given. The target checks all three databases and their GDS first and stops
-with a message naming the missing file before any view is written. ``make views-stepping1``, ``make views-stepping2`` and ``make
+with a message naming the missing file before any view is written.
+``make views-stepping1``, ``make views-stepping2`` and ``make
 views-patched`` write one folder alone.
 
 7.1 Contents
@@ -134,33 +135,37 @@ Each folder holds the views below.
 
 .. table:: Views of one stepping
 
-   ===================================== ==============================================
-   file                                  content
-   ===================================== ==============================================
-   ``acq_engine.gds``                    routed GDS with cells and SRAMs, as streamed
-                                         by the flow
-   ``acq_engine.lef``                    abstract: signal pins on Metal2 and Metal3,
-                                         VDD and VSS as the TopMetal1 straps,
-                                         obstructions on Metal1 to Metal5
-   ``acq_engine.v``                      logical netlist with the antenna diodes,
-                                         without fill, decap and tap cells
-   ``acq_engine_lvs.v``                  physical netlist for LVS, every cell with
-                                         its supply pins
-   ``spef/acq_engine_CORNER.spef``       parasitics at the slow, typical and fast
-                                         corner
-   ``lib/acq_engine_CORNER.lib``         late timing model of the ``func`` mode at
-                                         each corner
-   ``lib/acq_engine_CORNER_min.lib``     early timing model of the ``func`` mode at
-                                         each corner
-   ``sdc/acq_engine_MODE.sdc``           constraints of ``func`` and ``shift``
-   ===================================== ==============================================
+   ======================================= ==============================================
+   file                                    content
+   ======================================= ==============================================
+   ``acq_engine.gds``                      routed GDS with cells and SRAMs, as streamed
+                                           by the flow
+   ``acq_engine.lef``                      abstract: signal pins on Metal2 and Metal3,
+                                           VDD and VSS as the TopMetal1 straps,
+                                           obstructions on Metal1 to Metal5
+   ``acq_engine.v``                        logical netlist with the antenna diodes,
+                                           without fill, decap and tap cells
+   ``acq_engine_lvs.v``                    physical netlist for LVS, every cell with
+                                           its supply pins
+   ``spef/acq_engine_CORNER.spef``         parasitics at the slow, typical and fast
+                                           corner
+   ``lib/acq_engine_CORNER.lib``           late timing model of the ``func`` mode at
+                                           each corner
+   ``lib/acq_engine_CORNER_min.lib``       early timing model of the ``func`` mode at
+                                           each corner
+   ``sdc/acq_engine_MODE_CORNER.sdc``      constraints of ``func`` and ``shift`` at
+                                           each corner
+   ======================================= ==============================================
 
 A top reads both models of a corner, the late one with ``read_liberty -max``
 and the early one with ``read_liberty -min``. They hold the same cell
 ``acq_engine`` with the same pins and arcs and differ only in the
-clock-to-output tables. A top that reads the late model alone times output
-hold against the latest path, which is optimistic by up to 0.39 ns
-(section 7.4).
+clock-to-output tables, which in the early model have a load axis of their
+own. A top that reads the late model alone times output hold against the
+latest path, which is optimistic by up to 0.36 ns (section 7.4).
+
+A top times each corner with that corner's SDC file, because the port
+delays of the files count from different registers (section 7.2).
 
 7.2 Generation
 --------------
@@ -213,26 +218,39 @@ after ``constraints/func.sdc`` has been read with ``::clock_tree_built`` set.
 adds the delay of the clock port's driver to every arc. The writer sets the
 SDC's derates, port delays and loads aside, so the models are nominal and
 the chip applies its own derates to them. Input constraints are scalars at
-zero input slew, and clock-to-output delays are tables over the output load.
-The input hold constraints come from the earliest data paths, but each
-output has a single clock-to-output table, that of the latest path, and the
-writer has no option for early arcs (it takes only ``-scene``,
-``-library_name`` and ``-cell_name``).
+zero input slew, and clock-to-output delays are tables over the output load
+at seven points. The input hold constraints come from the earliest data
+paths, but each output has a single clock-to-output table, that of the
+latest path, and the writer has no option for early arcs (it takes only
+``-scene``, ``-library_name`` and ``-cell_name``).
 
 The early model is therefore written in the same session as a copy of the
 late model in which the clock-to-output tables, delay and transition for
 rise and fall, hold the block's earliest arrival at the port. The block is
-timed once for each of the seven loads of the table axis, with the derates
-set aside and each output's load set to the axis value less the model pin's
-capacitance, because OpenSTA adds that capacitance to the top's load at the
-model's output. The input constraints and the clock tree arcs are those of
-the late model.
+timed with the derates set aside and each output's load set to a point of
+the axis less the model pin's capacitance, because OpenSTA adds that
+capacitance to the top's load at the model's output. The earliest arrival is
+flat up to the capacitance of the port's own net and rises beyond it, and on
+some ``scan_out`` ports it first steps down by about 50 ps. A chord between
+two of the late model's seven loads then lies above the curve, which is
+optimistic for hold. Each segment of the late axis is therefore cut into 16,
+and every interval whose slope agrees with neither neighbour (a chord error
+above 0.02 ps) is halved four times more, which gives each early table 101 or
+102 loads. Inside such an interval the curve can follow the line of either
+neighbour, so each end of it is lowered to the line of the far neighbour,
+and every value is set 0.05 ps low for rounding. Each distinct axis has a
+table template of its own. The input constraints and the clock tree arcs
+are those of the late model.
 
-The SDC of each mode is read in a typical-corner session with the typical
-SPEF and written back by ``write_sdc``. Port delays then name the register
-nearest the mean clock arrival as their reference pin, so the files stand
-without the helper that the committed SDC sources. They keep the driving
-cells and loads of section 3.
+The SDC of each mode is written at each corner, in a session of its own with
+that corner's Liberty and SPEF alone, and read back by ``write_sdc`` with
+six digits. The project's SDC counts the port delays from the register
+nearest the mean clock arrival, which differs between corners (on the first
+stepping's ``clk_acq`` ports ``u_corner_turn.exponent[2][2]`` at slow,
+``u_doppler.u_stage1.line_i[5][8]`` at typical and
+``u_link.result_value[125]`` at fast). The files name that register as the
+reference pin, so they stand without the helper that the committed SDC
+sources. They keep the driving cells and loads of section 3.
 
 7.3 Checks
 ----------
@@ -258,140 +276,165 @@ instance of the models under a top with the same ports, the late model read
 with ``-max`` and the early one with ``-min``. Both read the SDC without
 driving cells and derates, and every port delay is replaced by a zero delay
 from the ideal clock edge. The setup and hold slack of every input and
-output is then compared with the limits below, where a positive difference
-means that the models are optimistic.
+output is compared at the SDC's 20 fF. The outputs are then timed again
+over a load sweep, at external loads that put the model's total at each
+load of the late model's axis and at the fifths of every segment between
+them. The early model's own points are sixteenths of those segments and
+their halves, so the fifths fall between them. The differences must stay
+within the limits below, where a positive difference means that the models
+are optimistic.
 
 .. table:: Model check limits
 
-   ================ ============================ ============================
-   port slack       model optimistic by at most  model pessimistic by at most
-   ================ ============================ ============================
-   input setup      10 ps                        10 ps
-   input hold       10 ps                        10 ps
-   output setup     10 ps                        150 ps
-   output hold      10 ps                        20 ps
-   ================ ============================ ============================
+   ========================== ============================ ============================
+   port slack                 model optimistic by at most  model pessimistic by at most
+   ========================== ============================ ============================
+   input setup                10 ps                        10 ps
+   input hold                 10 ps                        10 ps
+   output setup at 20 fF      10 ps                        150 ps
+   output setup, load sweep   10 ps                        not limited
+   output hold, 20 fF, sweep  0.01 ps                      20 ps
+   ========================== ============================ ============================
 
 The late model's clock-to-output is computed with a lumped output load,
-which makes it longer than the block's, so output setup is allowed more
-pessimism. The early model is measured at the loads themselves and carries
-no such error. Clock ports, ``scan_en`` and ``scan_mode`` (held by case
-analysis) and the resets (bounded by ``set_max_delay``) are not compared.
+which makes it longer than the block's, more so as the load grows, so
+output setup is allowed more pessimism. The early model must never be
+optimistic, and 0.01 ps covers the rounding of the slacks. Clock ports,
+``scan_en`` and ``scan_mode`` (held by case analysis) and the resets
+(bounded by ``set_max_delay``) are not compared.
 
 The SDC check (``scripts/views_sdc_timing.tcl`` and
 ``scripts/views_check_sdc.py``) reads each mode's SDC view back at the
-typical corner, at which it was written. A fresh OpenSTA session reads the
-Liberty files of that corner, the logical netlist, the typical SPEF and the
-view SDC, one command at a time. A command that fails or prints a warning
-fails the check, because OpenSTA only warns on an object that it cannot find
-and drops the constraint. An OpenROAD session on the routed database with
-the same SPEF sources ``constraints/func.sdc`` or ``constraints/shift.sdc``
-as the views were written. The setup and hold slack of every port other
-than the clocks must agree within 1 ps between the two, and a port that is
-missing or constrained in one session only fails the check.
+corner at which it was written. A fresh OpenSTA session reads the Liberty
+files of that corner, the logical netlist, that corner's SPEF and the view
+SDC, one command at a time. A command that fails or prints a warning fails
+the check, because OpenSTA only warns on an object that it cannot find and
+drops the constraint. An OpenROAD session on the routed database with the
+same Liberty and SPEF sources ``constraints/func.sdc`` or
+``constraints/shift.sdc`` as the views were written. The setup and hold
+slack of every port other than the clocks must agree within 0.1 ps between
+the two, and a port that is missing or constrained in one session only
+fails the check.
 
 Each check was seen to fail on a bad input, as the table below gives, with
-the command kept beside each case under ``tests/cases``. The first two were
-run on the trial views of the fifth routed database and the third on the
-GDS of the eighth. The bad model's outputs stayed inside the wider output
-limit, so it was the input constraints that rejected it.
-``views_lef_pin_moved`` predates the antenna values, so the check now also
-reports every signal pin of that case as lacking its antenna value. Against
-the thirteenth run's first stepping, whose block differs from the trial's,
-``views_model_driving_cell`` fails 233 of 238 port checks. The last three
-were run on that stepping. The
-single-table model is that run's own late model of each corner, read
-alone (``make view-check-model VIEW_STEPPING=stepping1 CHECK_MIN_LIB=``).
+the command kept beside each case under ``tests/cases``. The two LEF cases
+were run on the trial views of the fifth routed database and the GDS of the
+eighth. ``views_lef_pin_moved`` predates the antenna values, so the check
+now also reports every signal pin of that case as lacking its antenna
+value. The other cases were run on the views of the fifteenth run's
+databases, made with the scripts of this change, on the first stepping.
+The single-table model is that stepping's own late model of each corner,
+read alone (``make view-check-model VIEW_STEPPING=stepping1 CHECK_MIN_LIB=``).
 
 .. table:: Bad inputs
 
-   ============================ ============================== ===============================
-   case                         fault                          result
-   ============================ ============================== ===============================
-   ``views_lef_pin_moved``      ``s_axis_tdata[0]`` moved 2 um 4 problems: neither pin covered
-                                ``seq_cfg_valid`` on Metal4    nor labelled in the GDS
-   ``views_model_driving_cell`` fast model written with        152 of 195 port slacks outside,
-                                ``set_driving_cell``           every input, by 33 to 87 ps
-   ``views_lef_no_antenna``     no antenna values on           2 problems: input without
-                                ``seq_cfg_valid`` and          ``ANTENNAGATEAREA``, output
-                                ``seq_res_valid``              without ``ANTENNADIFFAREA``
-   single-table model           late model read alone at       43 of 238 port checks outside
-                                every corner                   at slow and typical, 37 at
-                                                               fast, every one an output hold
-                                                               (up to 388.7 ps)
-   ``views_sdc_input_delay``    ``func`` view, ``-max`` input  1 of 246 port slacks differs,
-                                delay of ``seq_cfg_valid``     ``seq_cfg_valid`` setup by
-                                raised by 100 ps               -100.1 ps
-   ``views_sdc_no_clock``       ``func`` view without the      80 commands not taken, from
-                                ``create_clock`` of            line 15 on, and no slack
-                                ``clk_smp``                    compared
-   ============================ ============================== ===============================
+   ============================== ============================== ===============================
+   case                           fault                          result
+   ============================== ============================== ===============================
+   ``views_lef_pin_moved``        ``s_axis_tdata[0]`` moved 2 um 4 problems: neither pin covered
+                                  ``seq_cfg_valid`` on Metal4    nor labelled in the GDS
+   ``views_lef_no_antenna``       no antenna values on           2 problems: input without
+                                  ``seq_cfg_valid`` and          ``ANTENNAGATEAREA``, output
+                                  ``seq_res_valid``              without ``ANTENNADIFFAREA``
+   ``views_model_driving_cell``   fast model written with        1,563 of 2,902 port checks
+                                  ``set_driving_cell``, read     outside, inputs by up to 573 ps
+                                  alone
+   single-table model             late model read alone at       1,261 of 2,702 port checks
+                                  every corner                   outside at slow, 1,262 of 2,716
+                                                                 at typical, 1,274 of 2,742 at
+                                                                 fast, every one an output hold
+                                                                 (up to 363.4 ps)
+   ``views_model_early_chord``    slow early model of the        185 of 2,702 port checks
+                                  fifteenth run, exact at the    outside, 183 of them output
+                                  seven late-axis loads only     hold optimistic by up to 77.3 ps
+                                                                 (``scan_out[1]``, 257 fF)
+   ``views_sdc_input_delay``      ``func`` view at slow,         1 of 246 port slacks differs,
+                                  ``-max`` input delay of        ``seq_cfg_valid`` setup by
+                                  ``seq_cfg_valid`` raised by    -100.0 ps
+                                  100 ps
+   ``views_sdc_no_clock``         ``func`` view at slow without  80 commands not taken, from
+                                  the ``create_clock`` of        line 15 on, and no slack
+                                  ``clk_smp``                    compared
+   ``views_sdc_typical_at_slow``  typical-corner ``func`` view   240 of 246 port slacks differ,
+                                  read at the slow corner        by -4.4 to +4.3 ps
+   ============================== ============================== ===============================
 
-7.4 Views of the run of record
-------------------------------
+The fifteenth run's early models of the typical and fast corner also fail
+the check, with output hold optimistic by up to 54.4 ps and 32.2 ps.
 
-The views of both steppings were made from the build of record, the
-thirteenth run, commit 70a1acb (run record "closure of the first stepping",
-section 8, and "timing ECO rounds of the second stepping", section 5), by
-``make views-stepping1 views-stepping2`` with the view scripts described
-here, in about 10 minutes on four threads. The second stepping's database
-was given as ``ECO_ODB`` in ``eco1``, to which that build's ``eco`` folder
-links. The third database did not exist yet and has no views. On both
-steppings the abstract has 127 pins with 190 shapes and antenna values on
-the 125 signal pins, and the LEF check, the model checks at the three
-corners (238 port checks each) and the SDC checks of both modes passed. The late models are identical to those written before
-the early models were added. The earlier views of the eighth and tenth
-builds and of the trial on the fifth routed database have no early models
-and are superseded.
+7.4 Views of the fifteenth run's databases
+------------------------------------------
+
+The views of the fifteenth run's databases, made with the scripts of this
+change, cover the three layouts of that run, a clean ``make signoff`` of
+release 1.2. ``make views`` wrote and checked them in 33 minutes on four
+threads (1,979 s, about 11 minutes a layout, of which the SDC checks take
+5.5). The same
+databases took about 18 minutes with the earlier scripts, in three runs of
+5.1 to 7.4 minutes (view logs of the fifteenth run), which wrote and checked
+the SDC views at the typical corner alone and measured the early tables at
+seven loads. On every layout the abstract has 127 pins with 190 shapes and
+antenna values on the 125 signal pins, and the LEF check, the model checks
+at the three corners and the SDC checks of both modes at the three corners
+passed. The late models are identical to those of the earlier scripts. The
+views of the thirteenth run and earlier builds are superseded.
 
 The table gives the worst ``func`` slacks of the view sessions, which time
 the block without driving cells, in ns.
 
-.. table:: Views of the run of record, func mode
+.. table:: Views of the fifteenth run's databases, func mode
 
-   ======= ====================== ====================== ======================
-   corner  stepping 1 setup (ns)  stepping 2 setup (ns)  hold, both (ns)
-   ======= ====================== ====================== ======================
-   slow    +0.224                 +0.133                 +0.160
-   typical +1.134                 +1.056                 +0.111
-   fast    +1.551                 +1.474                 +0.071
-   ======= ====================== ====================== ======================
+   ======= ============== ============== ============== ==============
+   corner  stepping 1     stepping 2     CR-1 setup     hold, all
+           setup          setup                         three
+   ======= ============== ============== ============== ==============
+   slow    +0.207         +0.104         +0.104         +0.165
+   typical +1.130         +1.054         +1.053         +0.119
+   fast    +1.563         +1.486         +1.486         +0.074
+   ======= ============== ============== ============== ==============
 
 The model check found the differences below, model slack less block slack
-in ps, over both steppings. The last column gives the output hold
+in ps, over the three layouts. The sweep adds 2,464 to 2,504 output checks
+a corner to the 238 at 20 fF. The last column gives the output hold
 of the single-table model, read without the early model, at the port where
-it is worst.
+it is worst at 20 fF.
 
-.. table:: Model check differences of the run of record
+.. table:: Model check differences, fifteenth run's databases
 
-   ======= ============ ============ ============ ============ ==========================
-   corner  input setup  input hold   output setup output hold  output hold, late model
-                                                               alone
-   ======= ============ ============ ============ ============ ==========================
-   slow    -0.1 to +0.1 0.0 to +0.1  -94.5 to     -0.1 to +3.7 +388.7 (``seq_cfg_ready``)
-                                     -21.7
-   typical -0.1 to +0.1 -0.1 to +0.1 -60.0 to     0.0 to +2.9  +237.7 (``seq_cfg_ready``)
-                                     -13.9
-   fast    -0.1 to +0.1 0.0 to +0.1  -38.9 to     0.0 to +2.3  +148.9 (``seq_res_valid``)
-                                     -8.8
-   ======= ============ ============ ============ ============ ==========================
+   ======= =========== =========== =============== ============== ============== ===========================
+   corner  input setup input hold  output setup    output hold    output hold,   output hold, late model
+                                   at 20 fF        at 20 fF       load sweep     alone at 20 fF
+   ======= =========== =========== =============== ============== ============== ===========================
+   slow    within 0.01 within 0.01 -95.0 to -21.7  -0.06 to -0.05 -0.08 to -0.04 +350.6 (``seq_cfg_ready``)
+   typical within 0.01 within 0.01 -60.5 to -13.9  -0.06 to -0.04 -0.37 to -0.04 +206.3 (``seq_cfg_ready``)
+   fast    within 0.01 within 0.01 -39.2 to -8.9   -0.06 to -0.04 -0.42 to -0.04 +119.9 (``seq_cfg_ready``)
+   ======= =========== =========== =============== ============== ============== ===========================
 
-The SDC check found the view SDC within 0.1 ps of the project's SDC at
-every port in both modes and on both steppings. In ``func`` 240 port
-slacks were compared and 6 are unconstrained in both sessions, in ``shift``
-242 and 4.
+Over the load sweep the late model's output setup was up to 386.7 ps
+pessimistic at slow, at the far end of the axis, and at most 0.2 ps
+optimistic. The SDC check found each view SDC to give the project's slack
+at every port to the 0.001 ps of the reports, in both modes, at the three
+corners and on the three layouts. In ``func`` 240 port slacks were compared
+and 6 are unconstrained in both sessions, in ``shift`` 242 and 4.
 
 7.5 Limits
 ----------
 
-The early models close the output hold optimism of the single-table model.
-Their tables are exact at the seven loads of the axis and linear between
-them. The block's delay is flat up to the capacitance of its own net and
-rises beyond it, so between two loads the early model can be a few ps
-optimistic, by up to 3.7 ps at the slow corner with the 20 fF of section 3.
-The ``shift`` mode has no model, only its SDC. The SDC views are read back
-at the typical corner only. At another corner the project's SDC picks the
-register nearest that corner's mean clock arrival as reference, while the
-view keeps the typical corner's register. Neither netlist has been run
+The early models are never optimistic at the loads that the model check
+sweeps, and they are at most 0.4 ps pessimistic there. They are exact, less
+0.05 ps, only at the points of their own axis. Where the block's curve
+bends or steps, the point before the step is lowered to the line after it,
+so within 2 fF on either side of each ``scan_out`` step the early model is
+pessimistic by up to 54 ps. A step narrower than the finest
+interval, or a bend between two points that agree in slope, is not seen.
+The transition tables are lowered in the same way but are not checked,
+because the model check has no cell behind the output. The late model is
+compared for setup at 20 fF, and over the sweep only its optimism is
+bounded. The ``shift`` mode has no model, only its SDC.
+
+A top that times several corners in one session reads one SDC for all of
+them, so its port delays count from the register of that file's corner.
+The typical view read at the slow corner differs from the project's SDC by
+up to 4.4 ps (``views_sdc_typical_at_slow``). Neither netlist has been run
 through LVS or equivalence against the RTL here, and the copied GDS gets no
 DRC of its own. The LEF check reads rectangles only and fails on a polygon.

@@ -77,8 +77,9 @@ view-inputs:
 # ============================================================================
 # Views of one stepping
 # ============================================================================
-# Each corner's parasitics and models come from a session of their own: with
-# several corners loaded, the fast model takes the slow clock-to-output.
+# Each corner's parasitics, models and SDC come from sessions of their own:
+# with several corners loaded, the fast model takes the slow clock-to-output
+# and the port delays count from a register picked on mixed delays.
 
 view-set: view-inputs
 	rm -rf $(VIEW_DIR)
@@ -89,10 +90,10 @@ view-set: view-inputs
 	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_SDC=constraints/func.sdc \
 	    $(OPENROAD) -log $(VIEW_DIR)/logs/model_$$corner.log flow/views/timing_model.tcl || exit 1; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  $(VIEW_ENV) VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
-	    $(OPENROAD) -log $(VIEW_DIR)/logs/sdc_$$mode.log flow/views/mode_sdc.tcl || exit 1; \
-	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=constraints/$$mode.sdc \
+	    $(OPENROAD) -log $(VIEW_DIR)/logs/sdc_$${mode}_$$corner.log flow/views/mode_sdc.tcl || exit 1; \
+	done; done
 	$(MAKE) --no-print-directory view-checks
 
 # ============================================================================
@@ -125,12 +126,14 @@ view-check-lef:
 
 # The block's slacks come from the database and the view's SPEF, the model's from
 # one instance of the Liberty cell, late model with -max and early with -min,
-# both in the func mode.
+# both in the func mode. The outputs are also swept over the late model's
+# load axis.
 view-check-model:
 	mkdir -p $(CHECK_DIR)
 	status=0; for corner in $(CHECK_CORNERS); do \
 	  rm -f $(CHECK_DIR)/block_$$corner.tsv $(CHECK_DIR)/model_$$corner.tsv; \
-	  common="VIEW_CORNER=$$corner VIEW_PERIOD=$(VIEW_PERIOD) VIEW_SDC=constraints/func.sdc VIEW_WORK=$(CHECK_DIR)"; \
+	  common="VIEW_CORNER=$$corner VIEW_PERIOD=$(VIEW_PERIOD) VIEW_SDC=constraints/func.sdc VIEW_WORK=$(CHECK_DIR) \
+	    VIEW_AXIS_LIB=$(abspath $(CHECK_LIB_DIR))/acq_engine_$$corner.lib"; \
 	  env $$common VIEW_SIDE=block VIEW_ODB=$(abspath $(VIEW_ODB)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    VIEW_SPEF=$(VIEW_DIR)/spef/acq_engine_$$corner.spef VIEW_OUT=$(CHECK_DIR)/block_$$corner.tsv \
 	    $(OPENROAD) -log $(CHECK_DIR)/block_$$corner.log scripts/views_port_timing.tcl || status=1; \
@@ -143,22 +146,23 @@ view-check-model:
 	  tail -n 5 $(CHECK_DIR)/model_$$corner.txt; \
 	done; exit $$status
 
-# The SDC views are written at the typical corner and read back there: the
-# block with the project's SDC, and the view netlist with the view SDC in a
-# fresh OpenSTA session.
+# Each SDC view is read back at the corner at which it was written: the block
+# with the project's SDC, and the view netlist with the view SDC in a fresh
+# OpenSTA session.
 view-check-sdc:
 	mkdir -p $(CHECK_DIR)
-	status=0; for mode in $(CHECK_MODES); do \
-	  rm -f $(CHECK_DIR)/sdc_block_$$mode.tsv $(CHECK_DIR)/sdc_view_$$mode.tsv; \
-	  common="VIEW_CORNER=typical VIEW_PERIOD=$(VIEW_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(VIEW_DIR)/spef/acq_engine_typical.spef"; \
+	status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  name=$${mode}_$$corner; \
+	  rm -f $(CHECK_DIR)/sdc_block_$$name.tsv $(CHECK_DIR)/sdc_view_$$name.tsv; \
+	  common="VIEW_CORNER=$$corner VIEW_PERIOD=$(VIEW_PERIOD) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_SPEF=$(VIEW_DIR)/spef/acq_engine_$$corner.spef"; \
 	  env $$common VIEW_SIDE=block VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_SDC=constraints/$$mode.sdc \
-	    VIEW_OUT=$(CHECK_DIR)/sdc_block_$$mode.tsv \
-	    $(OPENROAD) -log $(CHECK_DIR)/sdc_block_$$mode.log scripts/views_sdc_timing.tcl || status=1; \
+	    VIEW_OUT=$(CHECK_DIR)/sdc_block_$$name.tsv \
+	    $(OPENROAD) -log $(CHECK_DIR)/sdc_block_$$name.log scripts/views_sdc_timing.tcl || status=1; \
 	  env $$common VIEW_SIDE=view VIEW_NETLIST=$(VIEW_DIR)/acq_engine.v \
-	    VIEW_SDC=$(abspath $(CHECK_SDC_DIR))/acq_engine_$$mode.sdc VIEW_OUT=$(CHECK_DIR)/sdc_view_$$mode.tsv \
-	    sta -no_init -no_splash -exit scripts/views_sdc_timing.tcl > $(CHECK_DIR)/sdc_view_$$mode.log 2>&1 || status=1; \
-	  grep '^FAIL' $(CHECK_DIR)/sdc_view_$$mode.log; \
-	  $(PYTHON) scripts/views_check_sdc.py $(CHECK_DIR)/sdc_block_$$mode.tsv $(CHECK_DIR)/sdc_view_$$mode.tsv \
-	    --mode $$mode > $(CHECK_DIR)/sdc_$$mode.txt || status=1; \
-	  tail -n 2 $(CHECK_DIR)/sdc_$$mode.txt; \
-	done; exit $$status
+	    VIEW_SDC=$(abspath $(CHECK_SDC_DIR))/acq_engine_$$name.sdc VIEW_OUT=$(CHECK_DIR)/sdc_view_$$name.tsv \
+	    sta -no_init -no_splash -exit scripts/views_sdc_timing.tcl > $(CHECK_DIR)/sdc_view_$$name.log 2>&1 || status=1; \
+	  grep '^FAIL' $(CHECK_DIR)/sdc_view_$$name.log; \
+	  $(PYTHON) scripts/views_check_sdc.py $(CHECK_DIR)/sdc_block_$$name.tsv $(CHECK_DIR)/sdc_view_$$name.tsv \
+	    --mode $$mode --corner $$corner > $(CHECK_DIR)/sdc_$$name.txt || status=1; \
+	  tail -n 2 $(CHECK_DIR)/sdc_$$name.txt; \
+	done; done; exit $$status

@@ -9,7 +9,7 @@ import csv
 import os
 import sys
 
-LIMIT = 0.001
+LIMIT = 0.0001
 
 
 def read_slacks(path):
@@ -32,7 +32,9 @@ def main():
     parser.add_argument("block")
     parser.add_argument("view")
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--corner", required=True)
     args = parser.parse_args()
+    name = f"{args.mode} at {args.corner}"
 
     block = read_slacks(args.block)
     view = read_slacks(args.view)
@@ -54,18 +56,18 @@ def main():
         if abs(difference) > abs(worst[0]) or worst[1] is None:
             worst = (difference, f"{port} {check}")
         if abs(difference) > LIMIT:
-            failures.append(f"{port} {check}: block {float(block[key]):.4f}, view {float(view[key]):.4f} ns, "
-                            f"difference {difference:+.4f}")
+            failures.append(f"{port} {check}: block {float(block[key]):.5f}, view {float(view[key]):.5f} ns, "
+                            f"difference {difference:+.5f}")
 
     if not compared:
         failures.append("no port slack was compared")
     for failure in failures:
         print(f"FAIL {failure}")
-    print(f"range {args.mode}: largest difference {worst[0]:+.4f} ns ({worst[1]})")
+    print(f"range {name}: largest difference {worst[0]:+.5f} ns ({worst[1]})")
     if failures:
-        print(f"FAIL SDC check {args.mode}: {len(failures)} of {len(set(block) | set(view))} port slacks differ or are missing")
+        print(f"FAIL SDC check {name}: {len(failures)} of {len(set(block) | set(view))} port slacks differ or are missing")
         sys.exit(1)
-    print(f"PASS SDC check {args.mode}: {compared} port slacks within 1 ps, {len(block) - compared} unconstrained in both")
+    print(f"PASS SDC check {name}: {compared} port slacks within 0.1 ps, {len(block) - compared} unconstrained in both")
 
 
 if __name__ == "__main__":

@@ -125,15 +125,72 @@ dict for {name clock} $port_clock {
 
 # ---------------------------------------------------------------- port slacks
 set out [open $::env(VIEW_OUT) w]
-puts $out "port\tcheck\tclock\tslack_ns"
+puts $out "port\tcheck\tclock\tload_pf\tslack_ns"
+
+proc port_slack {name direction delay} {
+  set ends [find_timing_paths $direction [get_ports $name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return none }
+  return [format %.6f [get_property [lindex $ends 0] slack]]
+}
+
 foreach {name clock direction} $compared {
   foreach {check delay} {setup max hold min} {
-    set ends [find_timing_paths $direction [get_ports $name] -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    set slack none
-    if {[llength $ends]} {
-      set slack [format %.4f [get_property [lindex $ends 0] slack]]
+    puts $out "$name\t$check\t$clock\tsdc\t[port_slack $name $direction $delay]"
+  }
+}
+
+# ---------------------------------------------------------------- load sweep
+# The outputs are timed again at external loads that put the model's total
+# at each fifth of every segment of its load axis, so the tables are also
+# compared between their points. Both sides take the axes and pin
+# capacitances from the late model's text.
+set file [open $::env(VIEW_AXIS_LIB)]
+set pin ""
+set timing_type ""
+set sweep [dict create]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+    set timing_type ""
+  }
+  regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_cap
+  regexp {^\s*timing_type : (\S+);} $line -> timing_type
+  if {$timing_type eq "rising_edge" && ![dict exists $sweep $pin]
+      && [regexp {^\s*index_1\("([^"]+)"\);} $line -> axis]} {
+    set axis [split [string map {" " ""} $axis] ,]
+    set loads {0.000000}
+    foreach low [lrange $axis 0 end-1] high [lrange $axis 1 end] {
+      for {set step 0} {$step < 5} {incr step} {
+        set load [expr {$low + ($high - $low) * $step / 5.0 - $pin_cap}]
+        if {$load > 0.0} { lappend loads [format %.6f $load] }
+      }
     }
-    puts $out "$name\t$check\t$clock\t$slack"
+    lappend loads [format %.6f [expr {[lindex $axis end] - $pin_cap}]]
+    dict set sweep $pin $loads
+  }
+}
+close $file
+
+set swept {}
+foreach {name clock direction} $compared {
+  if {$direction eq "-to" && [dict exists $sweep $name]} { lappend swept $name $clock }
+}
+if {![llength $swept]} {
+  puts "FAIL $::env(VIEW_AXIS_LIB): no clock-to-output axis of a compared output"
+  exit 1
+}
+set ranks [tcl::mathfunc::max {*}[lmap {name clock} $swept {llength [dict get $sweep $name]}]]
+for {set rank 0} {$rank < $ranks} {incr rank} {
+  set loaded {}
+  foreach {name clock} $swept {
+    set loads [dict get $sweep $name]
+    if {$rank >= [llength $loads]} continue
+    set_load [lindex $loads $rank] [get_ports $name]
+    lappend loaded $name $clock [lindex $loads $rank]
+  }
+  foreach {name clock load} $loaded {
+    foreach {check delay} {setup max hold min} {
+      puts $out "$name\t$check\t$clock\t$load\t[port_slack $name -to $delay]"
+    }
   }
 }
 close $out

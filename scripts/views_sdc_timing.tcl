@@ -92,7 +92,7 @@ foreach port [get_ports *] {
       set value [get_property $end slack]
       if {$slack eq "none" || $value < $slack} { set slack $value }
     }
-    if {$slack ne "none"} { set slack [format %.4f $slack] }
+    if {$slack ne "none"} { set slack [format %.6f $slack] }
     puts $out "$name\t$check\t$slack"
   }
 }
