@@ -321,10 +321,12 @@ database (commit fc22763) at 7.187 ns with 2 failing endpoints and a WNS of
 buffer and resized two cells (3 of 55,961 instances), and the round's
 sign-off with ``signoff/acq_engine_s2.toml`` ended SIGNOFF PASS, with setup
 +0.116 ns and hold +0.032 ns at 7.187 ns, so no second round ran. On the
-thirteenth routed database (commit 70a1acb, the run of record) the start
+thirteenth routed database (commit 70a1acb, release 1.1) the start
 had no failing endpoint at 7.187 ns; the first round sized up 3 cells
 (3 of 55,936 instances) and signed off with setup +0.133 ns and hold
-+0.054 ns.
++0.054 ns. On the base with spare cells (seventeenth run, commit 1622560,
+release 1.2) the first round added 1 cell, resized 4 and moved 2, which
+touched 5 of 57,438 instances, and signed off with setup +0.104 ns and hold +0.074 ns.
 
 7.2 CR-1 by metal only
 ----------------------

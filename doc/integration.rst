@@ -362,27 +362,29 @@ read alone (``make view-check-model VIEW_STEPPING=stepping1 CHECK_MIN_LIB=``).
 The fifteenth run's early models of the typical and fast corner also fail
 the check, with output hold optimistic by up to 54.4 ps and 32.2 ps.
 
-7.4 Views of the fifteenth run's databases
-------------------------------------------
+7.4 Views of release 1.2
+------------------------
 
-The views of the fifteenth run's databases, made with the scripts of this
-change, cover the three layouts of that run, a clean ``make signoff`` of
-release 1.2. ``make views`` wrote and checked them in 33 minutes on four
-threads (1,979 s, about 11 minutes a layout, of which the SDC checks take
-5.5). The same
-databases took about 18 minutes with the earlier scripts, in three runs of
-5.1 to 7.4 minutes (view logs of the fifteenth run), which wrote and checked
-the SDC views at the typical corner alone and measured the early tables at
-seven loads. On every layout the abstract has 127 pins with 190 shapes and
+The views of release 1.2 come from the databases of the seventeenth run,
+one clean ``make signoff`` of commit 1622560 that built all three layouts,
+made with the scripts of commit b41839d. ``make views`` wrote and checked
+them in 28 minutes (log of the seventeenth run's views), beside three
+sign-off runs. On every layout the abstract has 127 pins with 190 shapes and
 antenna values on the 125 signal pins, and the LEF check, the model checks
 at the three corners and the SDC checks of both modes at the three corners
-passed. The late models are identical to those of the earlier scripts. The
-views of the thirteenth run and earlier builds are superseded.
+passed. The models and the check results equal those made by the same
+scripts from the fifteenth run's databases, which took 33 minutes on four
+threads (1,979 s, of which the SDC checks take 5.5 minutes a layout). The
+earlier scripts took about 18 minutes for those databases, in three runs of
+5.1 to 7.4 minutes, because they wrote and checked the SDC views at the
+typical corner alone and measured the early tables at seven loads. Their
+late models are identical to the new ones. The views of the thirteenth run
+and earlier builds are superseded.
 
 The table gives the worst ``func`` slacks of the view sessions, which time
 the block without driving cells, in ns.
 
-.. table:: Views of the fifteenth run's databases, func mode
+.. table:: Views of release 1.2, func mode
 
    ======= ============== ============== ============== ==============
    corner  stepping 1     stepping 2     CR-1 setup     hold, all
@@ -399,7 +401,7 @@ a corner to the 238 at 20 fF. The last column gives the output hold
 of the single-table model, read without the early model, at the port where
 it is worst at 20 fF.
 
-.. table:: Model check differences, fifteenth run's databases
+.. table:: Model check differences, views of release 1.2
 
    ======= =========== =========== =============== ============== ============== ===========================
    corner  input setup input hold  output setup    output hold    output hold,   output hold, late model

@@ -133,7 +133,33 @@ violation and no antenna violation. The table below gives its figures.
 ``signoff run --release`` beside it passed 30 checks and failed ``record``
 alone, because that row of ``runs/signoff.csv`` was not yet written, and
 run again afterwards it gave SIGNOFF PASS with 31 checks. The own spare
-report fails on the 150 spare flops that the fifteenth run's timing ECO
+report failed on the 150 spare flops that the fifteenth run's timing ECO
 round left ``dont_touch`` (run record "base with spare cells", section 3).
-The CR-1 layout was not rebuilt by one clean ``make signoff`` of the final
-script.
+
+5 Clean run of the final script
+===============================
+
+The seventeenth run, one clean ``make signoff`` of commit 1622560, made the
+change with the final script on its own second stepping, whose ECO round
+now clears its marks. It used the same 9 spares and routed the changed nets
+in 239 s, and ``signoff run --record`` gave SIGNOFF PASS with 29 checks and
+the same figures as the change of record above (its DEF is equal, run
+record "repeatability of clean runs", section 5). The own checks passed::
+
+   PASS scan-shift: 6012 flops on 8 chains of 284 818 818 818 818 818 819 819, 1075 cycles shifted with delays equal to the lengths
+   PASS xprop netlist: outputs known from reset cycle 5 to 500 clk_acq cycles after release
+   spare report: PASS
+   added                   0
+   removed                 0
+   resized                 0
+   moved                   0
+   nets rewired           16
+   nets rerouted          22
+   nets added              9
+   nets removed            0
+   spares used             9
+   metal change count: PASS
+
+The own count gives 22 nets rerouted and 9 added, and sign-off's
+``nets_rerouted`` figure is 30. The seventeenth run's layout is the CR-1 layout
+of release 1.2.

@@ -110,3 +110,33 @@ wrote the same database from it, so the first stepping of both runs signed
 off with the same figures. A clean rebuild on another machine has not been
 compared since the fix, so a difference between machines with identical
 inputs is neither seen nor excluded.
+
+5 Third clean run, all three layouts
+====================================
+
+The seventeenth run is a clean clone of commit 1622560 built with ``make
+signoff NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record``. Its flow differs
+from the fifteenth run's in two places: the timing ECO round clears the
+``dont_touch`` marks that it sets (commit bc5e071), and the CR-1 script is
+the corrected one of commit 21e24ae. The table below compares its outputs
+with those of the fifteenth run, whose CR-1 layout of record was made
+again on that run's second stepping with the same script.
+
+.. table:: Stage outputs of the fifteenth and seventeenth runs
+
+   ===================================== =====================================
+   stage output                          comparison
+   ===================================== =====================================
+   base ``1_2_yosys.v`` to ``6_final``   files equal
+   second stepping ``eco/6_final.odb``   file differs (the cleared marks),
+                                         DEF equal
+   CR-1 ``cr1/6_final.odb``              file differs, DEF equal
+   sign-off figures of the three         equal, except the bench's run time
+   layouts                               (``rtl_simulation_s``)
+   ``runs/signoff.csv`` after --record   equal
+   routed picture of the CR-1 GDS        equal
+   ===================================== =====================================
+
+The DEFs were written by ``write_def`` from each database and compared
+whole. The run took 3 hours 2 minutes with a 4-thread job beside it, 90
+minutes of them to the first stepping's verdict.

@@ -45,6 +45,9 @@ with extracted parasitics.
    198804a  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  spare_base.rst
    198804a  ECO rd. 1 7.187        +0.104   0        +0.074   0         0     924,098 um2  spare_base.rst
    11eb9e6  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  repeatability.rst
+   1622560  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  repeatability.rst
+   1622560  ECO rd. 1 7.187        +0.104   0        +0.074   0         0     924,098 um2  repeatability.rst
+   1622560  CR-1      7.187        +0.104   0        +0.074   0         0     924,098 um2  cr1_metal.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -55,11 +58,14 @@ rebuild of the same flow that failed sign-off on two items (run record
 ``make signoff`` runs of the flow with margin on those items, the tenth
 (8 threads, both steppings SIGNOFF PASS) and the eleventh (6 threads, first
 stepping SIGNOFF PASS, stopped in its ECO round); section 8 of that record.
-The last two rows are the run of record, the thirteenth run: one clean
-``make signoff`` of commit 70a1acb, SIGNOFF PASS on both steppings (28 and
+The 70a1acb routed and ECO rows are the thirteenth run, the run of record
+of release 1.1: one clean ``make signoff`` of commit 70a1acb, SIGNOFF PASS on both steppings (28 and
 29 checks).
 The 70a1acb CR-1 row is the rehearsal of the metal change on a copy of the
 thirteenth run's second stepping with two spare clusters added. The 198804a
 rows are the fourteenth run, the first clean ``make signoff`` of the base
 with spare cells, and the 11eb9e6 rows the fifteenth, whose databases equal
 the fourteenth's at every stage.
+The 1622560 rows are the seventeenth run, the run of record of release
+1.2: one clean ``make signoff`` that built and signed off all three layouts
+(SIGNOFF PASS, 28, 29 and 29 checks), with the fifteenth run's figures.

@@ -98,3 +98,18 @@ The ECO round marks every flop, macro and clock cell ``dont_touch`` to
 protect them from its edits and wrote the database with the marks in place.
 The round now clears the marks it set before it writes the database
 (commit bc5e071), so a later change finds the spare flops free.
+
+The seventeenth run, a clean ``make signoff`` of commit 1622560, passed the
+spare report on all three layouts. The excerpt below is that of the CR-1
+layout, in which 9 spares are used.
+
+.. code-block:: text
+
+   reach by zone (Manhattan, um):
+     zone       cells    full   plan     any  farthest cell
+     ingress     5986   134.7  150.0   134.7  _54005_
+     column     12851   243.8  250.0   243.8  u_ingress.u_fifo.memory\[1\]\[1\]$_DFFE_PP_
+     datapath   20696   218.9  250.0   218.9  u_grid.u_ng3.rdata\[8\]$_DFFE_PP_
+     link       10909   137.8  150.0   137.8  _68552_
+   clk_acq leaf nets: 1358, without a free load: 0
+   spare report: PASS

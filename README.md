@@ -17,7 +17,7 @@ instances, 1,387 of them spare cells, and 924,074 um2 of cell area
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed GDS of the CR-1 layout of the run of record (fifteenth run, commit 11eb9e6, CR-1 made again with the script of commit 21e24ae).
+The picture is the routed GDS of the CR-1 layout of the run of record (seventeenth run, commit 1622560).
 
 ## Status
 
@@ -36,22 +36,21 @@ patch on a copy of it (`eco/cr1_function.patch`).
   removed, moved or resized, base layers, pins and clock tree frozen from
   the second stepping (the flag flop listed), `equiv` and `rtl` against the
   patched RTL.
-- **Release 1.2: tag v1.2, on the commit that records it.** The base, both steppings and their
-  sign-off come from the fifteenth run, one clean `make signoff NUM_CORES=8
-  SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` of commit 11eb9e6. `signoff run
-  --release` then passed on both with the locked limits compared
-  (SIGNOFF PASS, 30 checks for `acq_engine` and 31 for `acq_engine_s2`,
-  `runs/release_1.2.txt`). In that run the CR-1 change failed setup by
-  0.499 ns, because the clamp was tapped at the last gate of the grid
-  adder. The script was corrected three times (the clamp tap, then twice
-  for the Metal4 antenna ratio of the flag's long wire), and the change of
-  record was made again on the fifteenth run's second stepping with the
-  script of commit 21e24ae (`make cr1-eco` from the checkout, 8 threads).
-  Its `signoff run --record` gave SIGNOFF PASS (30 checks). A
-  `signoff run --release` started beside it passed 30 checks and failed
-  only `record`, whose row that run was still writing; run again once the row was in, `signoff run --release` gave SIGNOFF PASS with 31 checks
-  (run record "CR-1 grid saturation by metal", section 4). The CR-1 layout
-  of record is therefore not the product of one clean `make signoff`.**
+- **Release 1.2: tag v1.2, on the commit that records it.** The base, both steppings, the CR-1 change and
+  their sign-off come from the seventeenth run, one clean `make signoff
+  NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` of commit 1622560
+  (SIGNOFF PASS with 28, 29 and 29 checks, the lock not compared in the
+  clone). `signoff run --release` then passed on all three with the locked
+  limits compared (SIGNOFF PASS with 30, 31 and 31 checks, `runs/release_1.2.txt`).
+  The run's `make signoff` exits with status 2 only because the own register
+  skew check fails (What is open). Its databases and figures equal those of
+  the fifteenth run, from which release 1.2 was first recorded with a CR-1
+  layout made again on that run's build by `make cr1-eco` (run record "repeatability
+  of clean runs", section 5). The hand-off views of all three layouts were
+  written and checked from the seventeenth run's databases by `make views`
+  with the scripts of commit b41839d (integration notes, section 7.4). The
+  commits after 1622560 change only the views, the documents and the run
+  records, none of the inputs of `make signoff`.
 - Release 1.1 (commit 76fd6a8, tag v1.1) signed off both steppings of the
   base without spares on the thirteenth run, and release 1.0 (commit
   432ac47, tag v1.0) on the eighth build. Both are superseded. Release 1.1
@@ -95,8 +94,8 @@ over both modes, setup at the slow corner and hold at the fast corner.
 | SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.02 to 1.13 ns slow, 0.58 to 0.67 ns fast | frozen tree | frozen tree |
 | scan shift through every chain | 8 chains | 6,011 flops pass | 6,011 flops pass | 6,012 flops pass, the flag flop on chain 6 |
 | no unknown control output after reset | four-state | passes | passes | passes |
-| spares (own report) | kinds complete, reach 150 and 250 um | pass: 75 + 8 clusters, worst 134.7, 137.8 and 243.8 um | fails: 150 spare flops left dont_touch by the ECO round (fixed in bc5e071, passes in the sixteenth run) | 9 used; fails as on the second stepping |
-| hand-off views | LEF, early and late Liberty at 3 corners, netlist, SPEF, SDC | made, LEF, model (setup and hold) and SDC checks pass | made, LEF, model (setup and hold) and SDC checks pass | made, LEF, model (setup and hold) and SDC checks pass |
+| spares (own report) | kinds complete, reach 150 and 250 um | pass: 75 + 8 clusters, worst 134.7, 137.8 and 243.8 um | pass | pass, 9 used |
+| hand-off views | LEF, early and late Liberty at 3 corners, netlist, SPEF, SDC at 3 corners | made; LEF, model (setup, hold, load sweep) and SDC checks pass at 3 corners | made; LEF, model (setup, hold, load sweep) and SDC checks pass at 3 corners | made; LEF, model (setup, hold, load sweep) and SDC checks pass at 3 corners |
 
 Spares of the base by kind, and what CR-1 used of them:
 
@@ -110,10 +109,13 @@ Spares of the base by kind, and what CR-1 used of them:
 
 ## Repeatability
 
-Two clean runs of one commit at 8 threads on this machine (fourteenth and
-fifteenth runs) wrote identical databases at every stage, from synthesis
-to the routed and hold-repaired `5_route.odb`; only the dates in the SPEF
-headers differ (run record "repeatability of clean runs"). Up to release
+Three clean runs at 8 threads on this machine (fourteenth, fifteenth and
+seventeenth runs) wrote identical base databases at every stage, from
+synthesis to `6_final.odb`. Only the dates in the GDS and SPEF headers
+differ. The seventeenth run's second stepping and CR-1 layout have the same
+DEF as the fifteenth run's, and all three layouts the same sign-off figures
+(run record "repeatability of clean runs"). No figure of the fixed flow has
+varied between clean rebuilds on this machine. Up to release
 1.1 the SRAM tie cells were removed in the order of their odb handles,
 which follow the memory addresses of a run, so the layouts of two clean
 runs differed from detailed placement on. Clean rebuilds of release 1.1 on
@@ -139,18 +141,11 @@ recorded in the documents that they name.
   the sign-off guide asks for all runs, because the run that shows the flag
   set and then cleared needs three blocks (run record "CR-1 grid saturation
   by metal").
-- The early Liberty models can be a few ps optimistic between the load
-  points of their tables (3.7 ps at most at the slow corner), and the SDC
-  views are read back at the typical corner only (integration notes,
-  section 7.5).
-- The CR-1 layout of record comes from the corrected script run on the
-  fifteenth run's build, not from one clean `make signoff` (Status above). The own spare
-  report fails on the fifteenth run's second stepping and CR-1 layout,
-  because the timing ECO round of commit 11eb9e6 left every flop
-  `dont_touch` (150 spare flops among them). The round clears its marks
-  since commit bc5e071, and the sixteenth run, a clean `make signoff` of
-  bc5e071, passed the report on its second stepping; it was stopped before
-  its CR-1 step, which still had the first script.
+- The early Liberty models are pessimistic by up to 54 ps close to the
+  steps of some `scan_out` delays, and their transition tables are not
+  checked (integration notes, section 7.5). Until commit b41839d they were
+  exact only at the seven loads of the table axis and optimistic between
+  them, by up to 77.3 ps at the slow corner (`scan_out[1]` at 257 fF).
 
 ## Layout of the repository
 
@@ -203,9 +198,10 @@ CR-1 patch to a copy (`make cr1-source`), synthesises the patched RTL as its
 own flow variant (`make cr1-synth`), makes the metal change on a copy of the
 second stepping's database (`make cr1-eco`), signs it off with
 `signoff/acq_engine_m1.toml` and runs its own checks: scan shift, four-state
-reset, the spare report and the metal change count. In the fifteenth run the first stepping took 77 minutes to its
-verdict on 8 cores, the second stepping 53 minutes more, and the CR-1
-synthesis, change and sign-off about 45 minutes.
+reset, the spare report and the metal change count. In the seventeenth run the first stepping took 90 minutes to its
+verdict on 8 cores with a 4-thread job beside it, the second stepping
+53 minutes more, and the CR-1 synthesis, change and sign-off 36 minutes,
+3 hours 2 minutes in all.
 `make cr1-tests` and `make cr1-mutants` run the patched copy's own bench
 runs and mutants. `make views` writes the hand-off views of all three
 layouts (integration notes, section "Views"), and `make routed-picture`
