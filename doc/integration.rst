@@ -249,7 +249,7 @@ nearest the mean clock arrival, which differs between corners (on the first
 stepping's ``clk_acq`` ports ``u_corner_turn.exponent[2][2]`` at slow,
 ``u_doppler.u_stage1.line_i[5][8]`` at typical and
 ``u_link.result_value[125]`` at fast). The files name that register as the
-reference pin, so they stand without the helper that the committed SDC
+reference pin, so they stand without the Tcl procedure that the committed SDC
 sources. They keep the driving cells and loads of section 3.
 
 7.3 Checks

@@ -24,7 +24,7 @@ read_spef $view_dir/spef/acq_engine_$corner.spef
 # ---------------------------------------------------------------- constraints
 # Port delays count from the register nearest this corner's mean clock
 # arrival. write_sdc gives that pin by name, so the file stands without the
-# helper it was sourced with. Six digits keep the rounding of the delays
+# Tcl procedure it was sourced with. Six digits keep the rounding of the delays
 # well below the 0.1 ps to which the SDC check compares.
 set ::env(CLK_ACQ_PERIOD) $::env(VIEW_PERIOD)
 set ::clock_tree_built 1
