@@ -92,3 +92,12 @@ max    = 4500                      # added by each 32-period block
 figure = "die_area_um2"
 min    = 3863300
 max    = 3863400                   # 3,863,383 um2
+
+# ---------------------------------------------------------------- power
+# Workload power at the signed-off period, typical corner, on every layout:
+# the first stepping at 7.405 ns, the second stepping and its metal change
+# at 7.187 ns.
+
+[[goal]]
+figure = "power_mw"
+max    = 70.0
