@@ -9,7 +9,7 @@ SCAN_DESIGN   ?= $(RESULTS)/3_place.odb
 SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
 CLOCK_ODB     ?= $(RESULTS)/4_cts.odb
 
-.PHONY: xprop scan-shift clock-report stitched-netlist power-sources spare-report spare-report-test
+.PHONY: xprop scan-shift clock-report clock-report-test stitched-netlist power-sources spare-report spare-report-test
 
 NETLIST_ODB ?= $(RESULTS)/3_place.odb
 POWER_ODB   ?= $(RESULTS)/6_final.odb
@@ -35,12 +35,35 @@ scan-shift:
 	  $(if $(wildcard $(SCAN_REPORT)),--chains $(SCAN_REPORT))
 
 # One session a corner, so that no view of the other corner mixes in.
+# CLOCK_SPEF_DIR is sign-off's parasitics folder of CLOCK_ODB, for the slack
+# of the leaf margins; without it they use the placement estimate.
+# CLOCK_SDC defaults to the database's own.
+CLOCK_SDC           ?=
+CLOCK_SPEF_DIR      ?=
+CLOCK_SHIFT_WIRE_UM ?= 150
+
 clock-report:
 	mkdir -p $(CHECKS_DIR)/clock
 	failed=0; for corner in slow fast; do \
 	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SHIFT_WIRE_UM=$(CLOCK_SHIFT_WIRE_UM) \
 	    $(OPENROAD) -log $(CHECKS_DIR)/clock/$$corner.log scripts/clock_report.tcl || failed=1; \
 	done; exit $$failed
+
+# The leaf margin must fail at the slow corner with clk_acq 1 ns short. Any
+# database with its clock tree built serves as CLOCK_ODB (4_cts.odb or
+# later); skew and macro results of that run do not count here.
+CLOCK_TEST_CASE = tests/cases/clock_shift_short_period
+
+clock-report-test:
+	mkdir -p $(CHECKS_DIR)/clock_test
+	if $(MAKE) --no-print-directory clock-report CHECKS_DIR=$(CHECKS_DIR)/clock_test \
+	     CLOCK_SDC=$(CURDIR)/$(CLOCK_TEST_CASE)/func.sdc CLOCK_SPEF_DIR= \
+	     > $(CHECKS_DIR)/clock_test/report.txt 2>&1; then \
+	  echo "clock-report-test: the report passed on $(CLOCK_TEST_CASE)"; exit 1; fi
+	@grep "^FAIL leaf margin slow" $(CHECKS_DIR)/clock_test/report.txt || \
+	  { echo "clock-report-test: the report failed, but not on a leaf margin"; exit 1; }
+	@echo "clock-report-test: the leaf margin failed on $(CLOCK_TEST_CASE)"
 
 # Spares by kind, their reach per zone and the free clock and reset loads
 SPARE_ODB ?= $(RESULTS)/6_final.odb
@@ -53,9 +76,17 @@ spare-report:
 	$(PYTHON) scripts/spare_report.py $(SPARE_DIR)/spares.dump --places $(SPARE_DIR)/places.tsv \
 	  > $(SPARE_DIR)/report.txt; status=$$?; cat $(SPARE_DIR)/report.txt; exit $$status
 
-# The report must fail on each bad case
+# The report must fail on each bad case, and pass the CR-1 layout's leaf of
+# 7 register clock pins and the spare flop.
 spare-report-test:
 	for case in tests/cases/spare_*; do \
 	  if $(PYTHON) scripts/spare_report.py $$case/spares.dump > /dev/null; then \
 	    echo "spare-report-test: $$case passed"; exit 1; fi; done; \
 	echo "spare-report-test: every bad case failed"
+	$(PYTHON) scripts/spare_report.py tests/cases/spare_leaf_over_7/spares.dump \
+	  | grep "^FAIL leaf net clknet_leaf_1 has 8 sinks, over 7$$"
+	mkdir -p $(CHECKS_DIR)/spare_test
+	$(PYTHON) tests/cases/spare_leaf_over_7/make_case.py --changed $(CHECKS_DIR)/spare_test/changed.dump
+	$(PYTHON) scripts/spare_report.py $(CHECKS_DIR)/spare_test/changed.dump > $(CHECKS_DIR)/spare_test/changed.txt \
+	  || { cat $(CHECKS_DIR)/spare_test/changed.txt; echo "spare-report-test: the CR-1 leaf of 8 failed"; exit 1; }
+	@grep "clknet_leaf_1: 8 sinks" $(CHECKS_DIR)/spare_test/changed.txt

@@ -177,8 +177,6 @@ foreach name $removed {
     utl::error FLW 9204 "[dict get $protected $name] cell $name removed"
   }
 }
-utl::info FLW 9205 "[llength $added] added, [llength $removed] removed,\
-  [llength $changed_cells] resized or moved, [llength $rewired] with a pin on another net"
 
 # Only the round's own cells may move in legalisation
 set_placement_padding -global \
@@ -190,6 +188,58 @@ dict for {name record} $before {
   if {$inst ne "NULL"} { $inst setPlacementStatus [lindex $record 0] }
 }
 check_placement -verbose
+
+# ---------------------------------------------------------------- change count
+# The terms of scripts/eco_changes.py, counted the same way on the placed
+# round: macros, spacers, well taps and fill, decap and tap cells are left
+# out; a cell is resized when its master changes and moved when its
+# location or orientation does, and one both resized and moved is touched
+# once. A pin swap keeps master and place, so it is counted apart and not
+# as touched.
+proc counted {master} {
+  set type [$master getType]
+  return [expr {$type ni {BLOCK CORE_SPACER} && ![string match CORE_WELLTAP* $type]
+                && ![regexp {^sg13g2_(fill|decap|tap)} [$master getName]]}]
+}
+set start_cells [dict create]
+dict for {name record} $before {
+  lassign $record status master location orient
+  if {[counted [[ord::get_db] findMaster $master]]} { dict set start_cells $name [list $master $location $orient] }
+}
+set final_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[counted [$inst getMaster]]} {
+    dict set final_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+set touched [dict create]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+dict for {name record} $final_cells {
+  if {![dict exists $start_cells $name]} {
+    dict incr counts added
+    dict set touched $name 1
+    continue
+  }
+  lassign [dict get $start_cells $name] master location orient
+  if {$master ne [lindex $record 0]} {
+    dict incr counts resized
+    dict set touched $name 1
+  }
+  if {$location ne [lindex $record 1] || $orient ne [lindex $record 2]} {
+    dict incr counts moved
+    dict set touched $name 1
+  }
+}
+dict for {name record} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    dict incr counts removed
+    dict set touched $name 1
+  }
+}
+utl::info FLW 9205 [format "%d added, %d removed, %d resized, %d moved, %d touched of %d (%.2f%%);\
+  %d more with a pin on another net" [dict get $counts added] [dict get $counts removed] \
+  [dict get $counts resized] [dict get $counts moved] [dict size $touched] [dict size $start_cells] \
+  [expr {100.0 * [dict size $touched] / max(1, [dict size $start_cells])}] [llength $rewired]]
 
 # Wires of every net on a changed, new or removed cell are dropped and
 # routed again from new guides.

@@ -80,6 +80,11 @@ def load(path, folder):
 
 
 # ---------------------------------------------------------------- comparison
+# The timing ECO round (flow/eco_round.tcl, FLW-9205) counts the same terms
+# the same way. Macros, spacers, well taps and fill, decap and tap cells are
+# left out. Added and removed go by name, a cell is resized when its master
+# changes and moved when its location or orientation changes, and touched
+# is the union of the four, so a cell both resized and moved counts once.
 def counted(entry):
     master, kind = entry[0], entry[1]
     return kind not in ("BLOCK", "CORE_SPACER") and not kind.startswith("CORE_WELLTAP") \

@@ -24,6 +24,7 @@ proc pin_xy {iterm} {
 }
 
 # ---------------------------------------------------------------- floorplan
+puts $out "# written by scripts/spare_dump.tcl from $::env(SPARE_ODB)"
 set core [$block getCoreArea]
 puts $out "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
 puts $out "halo $::env(MACRO_HALO_UM)"

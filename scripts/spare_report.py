@@ -15,6 +15,7 @@ import numpy
 REACH = {"ingress": 150.0, "datapath": 250.0, "link": 150.0, "column": 250.0}
 CHANNEL_DEPTH = 80.0
 FANOUT_LIMIT = 8
+LEAF_SINKS = FANOUT_LIMIT - 1
 
 FULL_KINDS = {"sg13g2_sdfrbpq_1": 2, "sg13g2_nand2_1": 2, "sg13g2_nor2_1": 2, "sg13g2_inv_1": 2,
               "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1, "sg13g2_mux2_1": 1, "sg13g2_xor2_1": 1,
@@ -29,7 +30,7 @@ def read_dump(path, problems):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
-            if not fields:
+            if not fields or fields[0].startswith("#"):
                 continue
             kind = fields[0]
             try:
@@ -158,6 +159,45 @@ def main():
     for kind in sorted(set(kinds) - set(FULL_KINDS)):
         problems.append(f"unexpected spare kind {kind}")
 
+    # Leaf sizes
+    # Every leaf of the base keeps one load free under the fanout limit. A
+    # metal change fills it with a spare flop, so the one leaf that clocks a
+    # spare flop may hold the full 8.
+    leaf_names = {leaf[0] for leaf in dump["leaves"]}
+    spare_clocks = collections.defaultdict(list)
+    for name, pins in dump["pins"].items():
+        for pin, direction, net, driver, loads in pins:
+            if pin == "CLK" and net in leaf_names and SPARE_NAME.match(name):
+                spare_clocks[net].append(name)
+    sizes = collections.Counter(leaf[1] for leaf in dump["leaves"])
+    if dump["leaves"]:
+        mean = sum(leaf[1] for leaf in dump["leaves"]) / len(dump["leaves"])
+        print(f"clk_acq leaf nets: {len(dump['leaves'])}, mean {mean:.2f} sinks, "
+              f"limit {LEAF_SINKS} (one under the fanout limit of {FANOUT_LIMIT})")
+        print("  sinks per leaf net: " + ", ".join(f"{n}: {sizes[n]}" for n in sorted(sizes)))
+    else:
+        problems.append("no clk_acq leaf net found")
+    over = []
+    for name, sinks, _ in dump["leaves"]:
+        flops = spare_clocks.get(name, [])
+        if sinks == FANOUT_LIMIT and len(flops) == 1 and len(spare_clocks) == 1:
+            print(f"  leaf net {name}: {sinks} sinks, the {LEAF_SINKS} of the base and the metal change's "
+                  f"flop {flops[0]}, within the fanout limit of {FANOUT_LIMIT}")
+            continue
+        if flops:
+            print(f"  leaf net {name}: {sinks} sinks, with spare flop {', '.join(flops)}")
+        if sinks <= LEAF_SINKS:
+            continue
+        reason = ""
+        if flops and len(spare_clocks) > 1:
+            reason = f" ({len(spare_clocks)} leaf nets clock a spare flop, a metal change fills one)"
+        elif flops:
+            reason = f" (clocking {', '.join(flops)})"
+        over.append(f"leaf net {name} has {sinks} sinks, over {LEAF_SINKS}{reason}")
+    problems.extend(over[:20])
+    if len(over) > 20:
+        problems.append(f"{len(over) - 20} more leaf nets over {LEAF_SINKS} sinks")
+
     # Reach per zone
     zone_list = zones(dump)
     channel_list = [(name, left, bottom - CHANNEL_DEPTH, right, bottom)
@@ -201,14 +241,6 @@ def main():
                 problems.append(f"channel under {name}: gate-only cluster away from the middle")
 
         # Free loads
-        full_leaves = [leaf for leaf in dump["leaves"] if leaf[1] >= FANOUT_LIMIT]
-        print(f"clk_acq leaf nets: {len(dump['leaves'])}, without a free load: {len(full_leaves)}")
-        load_counts = collections.Counter(leaf[1] for leaf in dump["leaves"])
-        print("  loads per leaf net: " + ", ".join(f"{n}: {load_counts[n]}" for n in sorted(load_counts)))
-        for leaf in full_leaves[:10]:
-            problems.append(f"leaf net {leaf[0]} has {leaf[1]} loads, none free")
-        if not dump["leaves"]:
-            problems.append("no clk_acq leaf net found")
         if not dump["resets"]:
             problems.append("no clk_acq reset net found")
         free_resets = [reset for reset in dump["resets"] if reset[1] < FANOUT_LIMIT]
