@@ -222,7 +222,8 @@ signoff-second:
 	done; \
 	if [ -z "$$passed" ]; then $(MAKE) --no-print-directory eco-best || status=1; fi; \
 	$(MAKE) --no-print-directory eco-changes || status=1; \
-	$(MAKE) --no-print-directory own-checks-second || status=1; \
+	$(MAKE) --no-print-directory own-checks-second $${passed:+SECOND_SPEF=$(BUILD)/signoff/acq_engine_s2_$$passed/parasitics \
+	  SECOND_POWER=$(BUILD)/signoff/acq_engine_s2_$$passed/power/instances.tsv} || status=1; \
 	exit $$status
 
 # Scan shift through every chain, four-state reset simulation, register skew,
@@ -233,21 +234,28 @@ own-checks: final
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(FINAL_ODB) && \
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(FIRST_SPEF) || status=1; \
+	$(MAKE) --no-print-directory clock-report-test CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(FINAL_ODB) || status=1; \
+	$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(FINAL_ODB) || status=1; \
 	$(CHECK_FLOORPLAN) || status=1; \
 	exit $$status
 
 # The ECO keeps the tree and the chains: scan shift and the four-state reset
 # simulation again on the second stepping's netlist.
 ECO_ODB ?= $(WORK)/results/ihp-sg13g2/acq_engine/eco/6_final.odb
+SECOND_SPEF  ?=
+SECOND_POWER ?= $(BUILD)/signoff/acq_engine_s2/power/instances.tsv
 
 own-checks-second:
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second && \
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(BUILD)/checks_second/stitched.v CHECKS_DIR=$(BUILD)/checks_second || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_ODB) CLOCK_SPEF_DIR=$(SECOND_SPEF) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
+	$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(ECO_ODB) CLOCK_POWER_TSV=$(SECOND_POWER) \
+	  CLOCK_POWER_DIR=$(BUILD)/checks_second/clock_power || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -256,7 +264,7 @@ own-checks-second:
 
 ci:
 	$(PYTHON) model/test_model.py
-	$(MAKE) --no-print-directory spare-report-test cr1-changes-test
+	$(MAKE) --no-print-directory spare-report-test cr1-changes-test clock-power-test
 	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/acq_engine.toml --early $(RESULTS)/3_place.odb
@@ -269,3 +277,4 @@ include flow/eco.mk
 include flow/views.mk
 include flow/cr1.mk
 include flow/metal.mk
+include flow/clock_power.mk
