@@ -41,7 +41,7 @@ SDC        = constraints/func.sdc constraints/shift.sdc
 FLOORPLAN  = flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl flow/tracks.tcl flow/fastroute.tcl
 PLACEMENT  = flow/global_place_post.tcl flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_plan.py flow/port_buffers.tcl flow/supply_connect.tcl flow/macro_pins.tcl
 CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
-CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_taps.tcl flow/clock_reach.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
+CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_taps.tcl flow/clock_repeat.tcl flow/clock_reach.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
              flow/cts_post.tcl flow/shift_hold.tcl flow/scan_restitch.tcl
 ROUTING    = flow/route.mk flow/global_route.tcl
 HOLD       = flow/post_route_hold.tcl flow/macro_pin_eco.tcl flow/route_layers.tcl flow/route.mk

@@ -1,147 +1,237 @@
 # ============================================================================
 # clock_balance.tcl
-# Register skew of clk_acq evened at the taps
+# Register skew of clk_acq evened by delay cells
 # ============================================================================
 
-# Each tap of clock_taps.tcl, and each clock gate whose domain needed no tap,
-# heads a compact subtree whose registers arrive within about 0.1 ns of one
-# another. The heads themselves differ by up to 1 ns: a gated domain passes
-# the gate and a second tree before its taps. Every early head gets pads
-# ahead of its clock input, placed beside it, until it arrives near the
-# latest head. Derates are left out; the SDC sets them again afterwards.
-set pad       $::env(CLOCK_BALANCE_PAD)
-set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+# The levels are equal everywhere (clock_taps.tcl), but the domains differ in
+# wire: the trunk reaches the clock gates over 0.25 ns, and a domain that
+# spans the die reaches its taps up to 0.5 ns later than a compact one. Each
+# domain buffer, then each branch, then each tap gets at most one cell of
+# CLOCK_BALANCE_CELLS at its input. Every choice is measured: each cell of
+# the list is tried at every place at once, since one place hardly moves
+# another. Derates are left out; the SDC sets them again afterwards.
+set block     [ord::get_db_block]
+set ::fast_weight $::env(CLOCK_BALANCE_FAST_WEIGHT)
 
-proc head_input {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  return [expr {[string match *slgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-}
-
-# Head instance -> {register clock pins} of clk_acq, SRAMs left out. The
-# registers on a copy of clock_reach.tcl are left out too: they arrive later
-# than the rest of their tap (by a long wire one level up, or by a whole
-# buffer where the copy hangs a level down), and a tap judged by them would
-# get too few pads. On the tenth run's placement such a register left the
-# rest of its tap (u_grid, tap 171) the block's earliest, 40 ps ahead of the
-# earliest register without it.
-proc register_groups {} {
+# Tap -> register clock pins of clk_acq below it, SRAMs left out.
+proc tap_groups {} {
   set groups [dict create]
   foreach pin [all_registers -clock clk_acq -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} continue
     set net [[$inst findITerm CLK] getNet]
-    set copied 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match clkreach_* [[$iterm getInst] getName]]} { set copied 1 }
-    }
-    if {$copied} continue
-    set head ""
-    while {$head eq ""} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-      }
-      if {$driver eq ""} break
-      set name [$driver getName]
-      if {[string match clktap_* $name] || [string match *slgcp* [[$driver getMaster] getName]]} {
-        set head $name
-        break
-      }
+    set tap ""
+    while {$tap eq ""} {
+      set driver [balance_driver $net]
+      if {$driver eq "" || [string match *slgcp* [[$driver getMaster] getName]]} break
+      if {[string match clktap_* [$driver getName]]} { set tap [$driver getName] }
       set net [[$driver findITerm A] getNet]
     }
-    if {$head eq ""} continue
-    dict lappend groups $head [get_full_name $pin]
+    if {$tap ne ""} { dict lappend groups $tap [get_full_name $pin] }
   }
   return $groups
 }
 
-# Latest arrival of each group at the slow corner (max) and at the fast
-# corner (min): a clock pin has one path, so the early arrival over both
-# corners is the fast one.
-proc group_arrivals {groups kind} {
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Buffer of a level (clkdomain, clkbranch) above a tap, past balance cells
+# and repeaters
+proc tap_level {tap level} {
+  set inst [[ord::get_db_block] findInst $tap]
+  while {![string match ${level}_* [$inst getName]]} {
+    set inst [balance_driver [[$inst findITerm A] getNet]]
+  }
+  return [$inst getName]
+}
+
+# Middle of each tap's register arrivals at the slow corner (max) or at the
+# fast corner (min)
+proc tap_arrivals {groups kind} {
   set found [dict create]
-  dict for {head pins} $groups {
-    set latest 0.0
-    foreach pin $pins {
-      set latest [expr {max($latest, [get_property [get_pins $pin] arrival_${kind}_rise])}]
-    }
-    dict set found $head $latest
+  dict for {tap pins} $groups {
+    set times {}
+    foreach pin $pins { lappend times [get_property [get_pins $pin] arrival_${kind}_rise] }
+    dict set found $tap [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
   }
   return $found
 }
 
-proc spot_of {name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set spot [[[ord::get_db_block] findInst $name] getLocation]
-  return [list [expr {[lindex $spot 0] / double($dbu)}] [expr {[lindex $spot 1] / double($dbu)}]]
+proc spread {arrivals} {
+  set values [dict values $arrivals]
+  return [format "%.3f to %.3f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# The latest head that is not an outlier: within 0.1 ns of the 98th
-# percentile of the register arrivals.
-proc balance_target {groups arrivals} {
-  set times {}
-  dict for {head arrival} $arrivals {
-    foreach pin [dict get $groups $head] { lappend times $arrival }
+# A cell ahead of an instance's input A, beside it
+proc balance_cell {name inst cell} {
+  set block [ord::get_db_block]
+  set input [$inst findITerm A]
+  set feed [$input getNet]
+  set new [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $new setLocation {*}[$inst getLocation]
+  $new setPlacementStatus PLACED
+  $new setSourceType NETLIST
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  [$new findITerm X] connect $net
+  [$new findITerm A] connect $feed
+  return $new
+}
+
+proc remove_balance_cell {cell} {
+  set input [$cell findITerm A]
+  set feed [$input getNet]
+  set net [[$cell findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $feed
+    }
   }
-  set times [lsort -real $times]
-  set bound [expr {[lindex $times [expr {int(0.98 * [llength $times])}]] + 0.1}]
-  set target 0.0
-  dict for {head arrival} $arrivals {
-    if {$arrival <= $bound} { set target [expr {max($target, $arrival)}] }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+
+# For places (name -> list of taps), the latest arrival of each place's taps
+# at both corners with no cell and with each cell of the list:
+# place -> list over {none cells} of {slow fast}.
+proc latest_of {places groups} {
+  set slow [tap_arrivals $groups max]
+  set fast [tap_arrivals $groups min]
+  set found [dict create]
+  dict for {place taps} $places {
+    dict set found $place [list [tcl::mathfunc::max {*}[lmap tap $taps {dict get $slow $tap}]] \
+                                [tcl::mathfunc::max {*}[lmap tap $taps {dict get $fast $tap}]]]
   }
-  return $target
+  return $found
+}
+
+proc try_cells {places prefix groups} {
+  set block [ord::get_db_block]
+  set tried [dict create]
+  dict for {place times} [latest_of $places $groups] { dict set tried $place [list $times] }
+  set made [dict create]
+  set index 0
+  dict for {place taps} $places {
+    dict set made $place [balance_cell ${prefix}_$index [$block findInst $place] [lindex $::env(CLOCK_BALANCE_CELLS) 0]]
+    incr index
+  }
+  foreach cell $::env(CLOCK_BALANCE_CELLS) {
+    dict for {place inst} $made { $inst swapMaster [[ord::get_db] findMaster $cell] }
+    estimate_parasitics -placement
+    dict for {place times} [latest_of $places $groups] { dict lappend tried $place $times }
+  }
+  return [list $tried $made]
+}
+
+# Choice at each place for a pair of targets: the one whose larger error
+# over the two corners is least. A cell's delay scales between the corners
+# more than a wire's does, so a compact domain padded to a long-wired one at
+# the slow corner comes out early at the fast corner, and no one target
+# suits both.
+proc choose {tried slow_target fast_target} {
+  set chosen [dict create]
+  dict for {place choices} $tried {
+    set best 0
+    set error 1e9
+    set choice 0
+    foreach times $choices {
+      lassign $times slow fast
+      set worst [expr {max(abs($slow - $slow_target), $::fast_weight * abs($fast - $fast_target))}]
+      if {$worst < $error} {
+        set best $choice
+        set error $worst
+      }
+      incr choice
+    }
+    dict set chosen $place $best
+  }
+  return $chosen
+}
+
+# Spread of the places' arrivals at both corners for a choice
+proc spreads {tried chosen} {
+  set slow {}
+  set fast {}
+  dict for {place best} $chosen {
+    lassign [lindex [dict get $tried $place] $best] time_slow time_fast
+    lappend slow $time_slow
+    lappend fast $time_fast
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$slow] - [tcl::mathfunc::min {*}$slow]}] \
+               [expr {$::fast_weight * ([tcl::mathfunc::max {*}$fast] - [tcl::mathfunc::min {*}$fast])}]]
+}
+
+# The pair of targets, within 0.2 ns of the latest place without a cell,
+# whose choice leaves the least of the larger spread.
+proc keep_best {tried made} {
+  set slow_latest 0.0
+  set fast_latest 0.0
+  dict for {place choices} $tried {
+    lassign [lindex $choices 0] slow fast
+    set slow_latest [expr {max($slow_latest, $slow)}]
+    set fast_latest [expr {max($fast_latest, $fast)}]
+  }
+  set found {}
+  set least 1e9
+  for {set i -10} {$i <= 10} {incr i} {
+    for {set j -10} {$j <= 10} {incr j} {
+      set chosen [choose $tried [expr {$slow_latest + 0.02 * $i}] [expr {$fast_latest + 0.02 * $j}]]
+      set worst [tcl::mathfunc::max {*}[spreads $tried $chosen]]
+      if {$worst < $least} {
+        set least $worst
+        set found $chosen
+      }
+    }
+  }
+  set kept 0
+  dict for {place best} $found {
+    set inst [dict get $made $place]
+    if {$best == 0} {
+      remove_balance_cell $inst
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $::env(CLOCK_BALANCE_CELLS) [expr {$best - 1}]]]
+      incr kept
+    }
+  }
+  return $kept
 }
 
 unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set groups [register_groups]
-set slow   [group_arrivals $groups max]
-set fast   [group_arrivals $groups min]
-utl::info FLW 9070 [format "clk_acq: %d heads, %.3f to %.3f ns slow, %.3f to %.3f ns fast" \
-  [dict size $slow] [tcl::mathfunc::min {*}[dict values $slow]] [tcl::mathfunc::max {*}[dict values $slow]] \
-  [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]]]
+set groups [tap_groups]
+set slow   [tap_arrivals $groups max]
+set fast   [tap_arrivals $groups min]
+utl::info FLW 9070 "clk_acq: [dict size $slow] taps, [spread $slow] ns slow, [spread $fast] ns fast"
 
-# ---------------------------------------------------------------- pads
-# The target is set once. Each round pads every head that is early against
-# it by more than the tolerance, measured again each round. The first round
-# rounds down with a long pad delay, since a head that needs eight pads
-# overshot by 0.1 ns with the nominal one. The delay of one pad is then
-# taken from the heads padded in the round before.
-set count  0
-set step   0.13
-set target [balance_target $groups $slow]
-for {set round 0} {$round < 5} {incr round} {
-  set added 0
-  set padded {}
-  dict for {head arrival} $slow {
-    set add [expr {int(floor(($target - $arrival - $tolerance) / $step + ($round ? 0.5 : 0.0)))}]
-    if {$add <= 0} continue
-    set input $head/[head_input $head]
-    for {set n 0} {$n < $add} {incr n} {
-      set net [get_full_name [get_nets -of_objects [get_pins $input]]]
-      clock_buffer $net $input $pad clkpad_$count [spot_of $head]
-      incr count
-      incr added
-    }
-    lappend padded $head $add $arrival
-  }
-  if {!$added} break
+# ---------------------------------------------------------------- domains and branches
+# The tap cells alone leave a gap between sg13g2_dlygate4sd2_1 and
+# sg13g2_dlygate4sd3_1 (0.34 and 0.62 ns at the slow corner), and the taps
+# of one domain lie up to 0.5 ns apart, so the domain and branch levels take
+# a cell each too.
+foreach level {clkdomain clkbranch} prefix {clkdlyd clkdlyb} {
+  set places [dict create]
+  dict for {tap pins} $groups { dict lappend places [tap_level $tap $level] $tap }
+  lassign [try_cells $places $prefix $groups] tried made
+  set kept [keep_best $tried $made]
   estimate_parasitics -placement
-  set slow [group_arrivals $groups max]
-  set gained 0.0
-  set pads 0
-  foreach {head add before} $padded {
-    set gained [expr {$gained + [dict get $slow $head] - $before}]
-    incr pads $add
-  }
-  set step [expr {max(0.04, $gained / $pads)}]
-  set fast [group_arrivals $groups min]
-  utl::info FLW 9072 [format "round %d: %d pads, %.3f ns a pad, heads %.3f to %.3f slow, %.3f to %.3f fast" \
-    $round $added $step \
-    [tcl::mathfunc::min {*}[dict values $slow]] [tcl::mathfunc::max {*}[dict values $slow]] \
-    [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]]]
+  utl::info FLW 9072 [format "%s: %d of %d delayed, taps %s ns slow, %s ns fast" $level \
+    $kept [dict size $places] [spread [tap_arrivals $groups max]] [spread [tap_arrivals $groups min]]]
 }
-utl::info FLW 9071 [format "clk_acq heads %.3f to %.3f ns slow, %.3f to %.3f ns fast, %d pad buffers" \
-  [tcl::mathfunc::min {*}[dict values $slow]] [tcl::mathfunc::max {*}[dict values $slow]] \
-  [tcl::mathfunc::min {*}[dict values $fast]] [tcl::mathfunc::max {*}[dict values $fast]] $count]
+
+# ---------------------------------------------------------------- taps
+set taps [dict create]
+dict for {tap pins} $groups { dict set taps $tap [list $tap] }
+lassign [try_cells $taps clkdly $groups] tried made
+set kept [keep_best $tried $made]
+estimate_parasitics -placement
+set slow [tap_arrivals $groups max]
+set fast [tap_arrivals $groups min]
+utl::info FLW 9071 "clk_acq taps [spread $slow] ns slow, [spread $fast] ns fast, $kept of [dict size $taps] taps delayed"

@@ -22,6 +22,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 # registers' balanced arrival. Wide clock buffers are split first, so that
 # the balance sees the final number of levels. Registers that an SRAM cuts
 # off from their leaf buffer are moved or buffered ahead of both.
+source $::env(CLOCK_REPEAT_TCL)
 source $::env(CLOCK_REACH_TCL)
 source $::env(CLOCK_FANOUT_TCL)
 source $::env(CLOCK_BALANCE_TCL)
