@@ -251,20 +251,45 @@ keep more than 5 ns of slack. Register skew is held to 150 ps in each domain,
 and the fanout limit of 8 of the kit binds the tree too. ``clk_smp`` has its
 own small tree in the ingress zone.
 
-The tree as built differs from this plan in two ways. The SRAM branch leads
-the register mean by 1.10 ns at the slow corner, because with 0.95 ns the
-read path into the word registers missed setup at global route. Every clock
-domain that spans the die is cut into taps of at most 64 registers within
-300 um, each driven by a buffer at its centre, the tree builder builds each
-tap net by name, and the taps and gates are padded up to the latest one.
-A group is cut by its span however few registers it has, and every clock
-buffer that the tree builder leaves with more than eight loads (the root of
-a short H-tree drives all its leaf buffers) gets them split behind new
-buffers before the padding.
-The routed skew is 0.205 ns at the slow corner and 0.237 ns at the fast
-corner (run record "closure of the first stepping", section 5), so the
-150 ps target is still missed after three tree structures (run record
-"clk_acq tree built on compact taps").
+The SRAM branch leads the register mean by 1.10 ns at the slow corner,
+because with 0.95 ns the read path into the word registers missed setup at
+global route.
+
+6.1 Tree of release 1.3
+-----------------------
+
+Release 1.2 clocked the registers through 1,347 leaf buffers of drive 16
+that the tree builder chose by default, and 909 pad buffers evened its taps.
+Its clock tree drew 31.0 mW of the 79.7 mW workload power (run record
+"clock power"). From release 1.3 every level below the domain heads is
+built by the flow's own scripts, and the tree builder makes only the trunk
+from the north pin to the heads, from an explicit buffer list. The levels of
+every ``clk_acq`` register are listed below.
+
+.. table:: Levels of the register clock tree
+
+   ============= ===================== ===============================================
+   level         cell                  rule
+   ============= ===================== ===============================================
+   trunk         sg13g2_buf_16, _8     tree builder, buffers every 300 um
+   domain head   clock gate, or buf_4  gate moved to the middle of its registers
+   domain buffer sg13g2_buf_16         beside the head, one per domain
+   branch        sg13g2_buf_16         exactly one level, at most 8 taps
+   tap           sg13g2_buf_8          at most 8 leaves within 300 um
+   leaf          sg13g2_buf_4          at most 7 registers within 100 um
+   ============= ===================== ===============================================
+
+The ungated registers form head domains of at most 512 registers, each
+with a head buffer in place of the gate. A hop longer than 300 um above
+the taps gets repeaters (``sg13g2_buf_8``). The domains still differ in
+wire, and each domain buffer, branch and tap then gets at most one cell at
+its input, chosen from ``sg13g2_buf_4`` and the three delay gates by
+measuring each at both corners. Delay cells scale between the corners more
+than wire does, so the choice weighs the fast corner's spread at one half.
+Leaves of drive 4 keep the arrival shift of a metal-only change small: one
+more clock pin and 150 um of wire on a leaf are given per leaf by the clock
+report, and the base keeps that much slack on the leaves next to full
+spare clusters.
 
 7 Timing plan
 =============

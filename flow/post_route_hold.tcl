@@ -31,9 +31,12 @@ set input [dict get {
 
 # Setup slack that a hold buffer may leave on its path. On the fifth
 # database this extraction read setup 0.22 ns better than sign-off's
-# parasitics (0.181 against -0.037 ns at the slow corner), so the margin
-# covers that gap and sign-off's worst path keeps its slack.
-set setup_margin 0.25
+# parasitics (0.181 against -0.037 ns at the slow corner). With the clock
+# tree of release 1.3 a margin of 0.25 let a sg13g2_dlygate4sd3_1 onto the
+# path from seq_cfg_valid to u_link.rx_ready, which this extraction then
+# read at +0.226 ns and sign-off at -0.011 ns (a gap of 0.237 ns), so the
+# margin is 0.35.
+set setup_margin 0.35
 
 # ---------------------------------------------------------------- procedures
 proc corner_slack {corner kind} {

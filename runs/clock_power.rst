@@ -1,0 +1,101 @@
+=========================
+Run Record: Clock Power
+=========================
+
+.. ============================================================================
+.. clock_power.rst
+.. Where the power goes, and the clock tree rebuilt for it
+.. ============================================================================
+
+1 Release 1.2
+=============
+
+The nineteenth run is one clean ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record`` of commit fef5b02 (release 1.2) on a machine other
+than the one of the seventeenth run. ``make clock-power`` reads its sign-off
+power report of the first stepping (workload at 7.405 ns, typical corner)
+together with the routed database, and sums the power by part. The table
+below gives the result.
+
+.. table:: Release 1.2, first stepping, by part (nineteenth run)
+
+   ============================== ======= ========= ======
+   part                           cells   mW        share
+   ============================== ======= ========= ======
+   trunk (tree builder's H-trees) 82      1.78      2.2%
+   clock gates                    19      0.04      0.1%
+   tap buffers                    221     1.36      1.7%
+   levels inside the taps         254     5.47      6.9%
+   leaf buffers (sg13g2_buf_16)   1,347   16.06     20.2%
+   balance pads (sg13g2_buf_4)    909     4.19      5.3%
+   SRAM clock branch              68      1.02      1.3%
+   tree builder's dummy loads     477     0.10      0.1%
+   clk_smp tree                   99      0.95      1.2%
+   clock tree                     3,476   30.96     38.9%
+   registers                      6,161   18.57     23.3%
+   macros                         15      22.10     27.7%
+   other logic                    47,473  8.03      10.1%
+   total                                  79.66     100%
+   ============================== ======= ========= ======
+
+The total equals sign-off's ``power_mw`` (79.6633 mW), and the clock tree
+equals its clock group (30.959 mW). The plan's figures are confirmed with
+two corrections of count. The plan named 1,298 leaf buffers at 16.0 mW and
+210 buffers inside the taps at 3.8 mW, counted by name under the taps. The
+script walks the nets, and finds 46 more leaf buffers in the gated domains
+that had no taps and the 3 leaf copies of the SRAM reach fix (together
+0.05 mW), and 44 more buffers inside the taps, the 38 splits of the fanout
+fix among them (1.69 mW). The clk_acq leaf nets carried 4.22 registers on
+average. Sign-off's clock-pin slew at the typical corner was 45.9 ps.
+
+All figures of the nineteenth run's first stepping equal ``runs/signoff.csv``
+of release 1.2 (setup +0.206545 ns, hold +0.073738 ns, 924,074 um2,
+3,188,086 um of wire, 79.6633 mW), and so does the own register skew
+(0.280 ns slow, 0.267 ns fast).
+
+2 Tree of release 1.3
+=====================
+
+The tree builder's default buffer list gave every leaf ``sg13g2_buf_16``,
+so the tree was rebuilt by the flow's own scripts (design description,
+section 6.1). Its levels are fixed by structure: trunk, domain head, domain
+buffer, one branch level, tap and leaf, with leaves of ``sg13g2_buf_4``
+holding up to 7 registers within 100 um. The domains then differed by up
+to 0.82 ns at the slow corner, mostly in wire. Four trials on the
+nineteenth run's placement settled how to even them, judged by the own
+register skew at the tree stage (placement estimate):
+
+.. table:: Balance trials at the tree stage
+
+   ==================================================== =============== ===============
+   trial                                                skew slow (ns)  skew fast (ns)
+   ==================================================== =============== ===============
+   one delay cell a tap, chosen at the slow corner      0.154           0.252
+   one cell each at domain and tap, both corners        0.254           0.188
+   as before, with repeaters on hops over 300 um        0.248           0.137
+   one cell each at domain, branch and tap, repeaters,  0.179           0.149
+   fast corner at half weight
+   ==================================================== =============== ===============
+
+A delay cell scales between the corners more than a long wire does, so a
+compact domain padded to a long-wired one at the slow corner came out early
+at the fast corner. The repeaters make the long hops cell-like, and the
+third level of cells fills the gap between ``sg13g2_dlygate4sd2_1`` and
+``sg13g2_dlygate4sd3_1`` (0.34 and 0.62 ns). The last trial is the flow of
+release 1.3. Its clock figures from ``report_power`` (typical corner, the
+tool's default data activity) against release 1.2 are given below.
+
+.. table:: Clock group of report_power before sign-off
+
+   ==================================== ============= =============
+   stage                                release 1.2   release 1.3
+   ==================================== ============= =============
+   tree (placement estimate)            39.3 mW       12.9 mW
+   global route (routing estimate)      41.2 mW       14.7 mW
+   ==================================== ============= =============
+
+The tree of release 1.3 has 1,046 leaves (5.7 registers each, 1,005 of
+them on ``clk_acq``), 194 taps, 38 branches, 25 domain buffers, 5 head buffers, 21
+repeaters and 155 balance cells. Setup at global route came out at
++0.204 ns against +0.128 ns for release 1.2, and hold repair there took 20
+buffers against 513.
