@@ -44,7 +44,7 @@ CHECKS     = flow/place_check.tcl flow/pictures.py scripts/check_floorplan.py
 CLOCK_TREE = flow/backend.mk flow/cts_macros_off.tcl flow/clock_taps.tcl flow/clock_repeat.tcl flow/clock_reach.tcl flow/clock_fanout.tcl flow/clock_balance.tcl flow/macro_clock.tcl \
              flow/cts_post.tcl flow/shift_hold.tcl flow/scan_restitch.tcl
 ROUTING    = flow/route.mk flow/global_route.tcl
-HOLD       = flow/post_route_hold.tcl flow/macro_pin_eco.tcl flow/route_layers.tcl flow/route.mk
+HOLD       = flow/post_route_hold.tcl flow/spef_open.tcl flow/macro_pin_eco.tcl flow/route_layers.tcl flow/route.mk
 FINAL      = flow/route.mk
 
 .PHONY: all synth size floorplan place cts route hold final views routed-picture ci clean FORCE
@@ -264,7 +264,7 @@ own-checks-second:
 
 ci:
 	$(PYTHON) model/test_model.py
-	$(MAKE) --no-print-directory spare-report-test cr1-changes-test clock-power-test
+	$(MAKE) --no-print-directory spare-report-test cr1-changes-test clock-power-test spef-open-test
 	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/acq_engine.toml --early $(RESULTS)/3_place.odb

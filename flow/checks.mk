@@ -9,7 +9,7 @@ SCAN_DESIGN   ?= $(RESULTS)/3_place.odb
 SCAN_REPORT   ?= $(REPORTS)/scan_chains.rpt
 CLOCK_ODB     ?= $(RESULTS)/4_cts.odb
 
-.PHONY: xprop scan-shift clock-report clock-report-test stitched-netlist power-sources spare-report spare-report-test
+.PHONY: xprop scan-shift clock-report clock-report-test stitched-netlist power-sources spare-report spare-report-test spef-open-test
 
 NETLIST_ODB ?= $(RESULTS)/3_place.odb
 POWER_ODB   ?= $(RESULTS)/6_final.odb
@@ -90,3 +90,12 @@ spare-report-test:
 	$(PYTHON) scripts/spare_report.py $(CHECKS_DIR)/spare_test/changed.dump > $(CHECKS_DIR)/spare_test/changed.txt \
 	  || { cat $(CHECKS_DIR)/spare_test/changed.txt; echo "spare-report-test: the CR-1 leaf of 8 failed"; exit 1; }
 	@grep "clknet_leaf_1: 8 sinks" $(CHECKS_DIR)/spare_test/changed.txt
+
+# The extraction-open finder of the post-route stage must name the net of
+# the bad case and nothing in the joined one.
+spef-open-test:
+	mkdir -p $(BUILD)
+	echo 'source flow/spef_open.tcl; puts [spef_open_nets $$::env(SPEF)]' > $(BUILD)/spef_open_test.tcl
+	test "$$(SPEF=tests/cases/spef_open/open.spef $(OPENROAD) $(BUILD)/spef_open_test.tcl)" = "spare_g6_hi0_net"
+	test -z "$$(SPEF=tests/cases/spef_open/joined.spef $(OPENROAD) $(BUILD)/spef_open_test.tcl)"
+	@echo "spef-open-test: the open net was found, and none in the joined case"
