@@ -196,17 +196,17 @@ outline at RTL freeze.
 
 .. table:: Spare clusters by zone
 
-   ======================= ====== ======= ========= ======== =======
-   zone                    width  reach   plan      clusters cells
+   ======================= ====== ======= ========== ======== =======
+   zone                    width  reach   plan       clusters cells
                            (um)   (um)    reach (um)
-   ======================= ====== ======= ========= ======== =======
-   ingress                 116    150     140       10       170
-   FFT and matrix columns  805    250     240       23       391
-   FFT datapath            369    250     240       12       204
-   block phase and link    364    150     140       30       510
-   macro channels          --     --      --        8        112
-   total                   --     --      --        83       1,387
-   ======================= ====== ======= ========= ======== =======
+   ======================= ====== ======= ========== ======== =======
+   ingress                 116    150     140        10       170
+   FFT and matrix columns  805    250     240        23       391
+   FFT datapath            369    250     240        12       204
+   block phase and link    364    150     140        30       510
+   macro channels          --     --      --         8        112
+   total                   --     --      --         83       1,387
+   ======================= ====== ======= ========== ======== =======
 
 The 1,387 cells are about 2.4% of the routed instances and 21,300 um2, or
 0.6% of the core. That is more than a first estimate of 850 cells, which

@@ -99,3 +99,38 @@ them on ``clk_acq``), 194 taps, 38 branches, 25 domain buffers, 5 head buffers, 
 repeaters and 155 balance cells. Setup at global route came out at
 +0.204 ns against +0.128 ns for release 1.2, and hold repair there took 20
 buffers against 513.
+
+3 Trial build
+=============
+
+The flow of section 2 was built from the nineteenth run's placement into a
+trial build and signed off at 7.405 ns (``signoff/acq_engine.toml``, lock
+compared). Power came out at 59.96 mW against 79.66 mW, and every check
+passed but two:
+
+* ``slack``: setup -0.011 ns on one endpoint, ``seq_cfg_valid`` to
+  ``u_link.rx_ready``. The post-route hold repair had put a
+  ``sg13g2_dlygate4sd3_1`` (0.68 ns) on that port path, which its own
+  extraction read at +0.226 ns of setup afterwards, 0.024 ns under its
+  margin of 0.25 ns. The gap to sign-off's extraction was 0.237 ns, and
+  sign-off read the hold of that path at +0.360 ns with the cell, so it
+  was not needed at that size. The margin is now 0.35 ns.
+* ``parasitics``: pin ``A2`` of the spare gate ``spare_g6_aoi`` hung on a
+  node of its own in the extraction of ``spare_g6_hi0_net``, with no
+  resistor to the rest of the net, while the router, LVS and sign-off's
+  trace of the wires found it joined. The flow's own extraction showed the
+  same. Routed again as it was, with another seed, or with the tie cell
+  one site over, the net came out the same. With ``spare_g6_aoi`` mirrored
+  in place it was extracted whole. The post-route stage now finds such
+  nets in its extraction (``flow/spef_open.tcl``, bad case
+  ``tests/cases/spef_open``) and mirrors the cell of each stray pin before
+  it routes them again.
+
+The own clock report of the trial build (placement estimate) gave a
+register skew of 0.201 ns at the slow corner and 0.166 ns at the fast
+corner, an SRAM lead of 1.058 to 1.127 ns at the slow corner and 0.530 to
+0.616 ns at the fast corner, and a leaf shift for one more clock pin and
+150 um of wire of at most 0.057 ns at the slow corner and 0.025 ns at the
+fast corner. The smallest margin of a leaf next to a full spare cluster was
+0.495 ns for setup and 0.054 ns for hold, both on the placement
+estimate.

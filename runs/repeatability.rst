@@ -140,3 +140,35 @@ again on that run's second stepping with the same script.
 The DEFs were written by ``write_def`` from each database and compared
 whole. The run took 3 hours 2 minutes with a 4-thread job beside it, 90
 minutes of them to the first stepping's verdict.
+
+6 Clean run on another machine
+==============================
+
+The nineteenth run is one clean ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8
+SIGNOFF_ARGS=--record`` of commit fef5b02 (release 1.2) on a machine other
+than the one of the fourteenth to seventeenth runs. The databases of the earlier machine were not at hand, so the
+comparison is of figures. Every figure that ``--record`` writes to
+``runs/signoff.csv`` came out equal on all three layouts, and so did the
+own register skew. The table below gives the main ones.
+
+.. table:: Nineteenth run against release 1.2
+
+   ======================================== ================================
+   figure                                   nineteenth run
+   ======================================== ================================
+   verdicts                                 SIGNOFF PASS, 28, 29 and 29
+                                            checks
+   first stepping setup, hold               +0.206545 ns, +0.073738 ns
+   cell area, wire length                   924,074 um2, 3,188,086 um
+   power                                    79.6633 mW
+   second stepping round 1                  5 instances touched (0.01%)
+   CR-1                                     9 spares used, 0 cells changed
+   ``runs/signoff.csv`` after --record      equal
+   own register skew, slow and fast         0.280 ns and 0.267 ns
+   ======================================== ================================
+
+The run took 185 minutes. Its timing ECO round printed "0 added,
+0 removed, 4 resized or moved", while ``scripts/eco_changes.py`` counted
+4 resized and 2 moved, 5 instances touched. The round counted before
+legalisation, which moved two cells, and named the two kinds together.
+It now counts after legalisation in the terms of ``eco_changes.py``.
