@@ -25,6 +25,18 @@ The RTL in `rtl/` was frozen at commit 7af651a and changed once since, in
 commit fc22763 (fill lanes reset; design description, section 2). CR-1 is a
 patch on a copy of it (`eco/cr1_function.patch`).
 
+- **Release 1.3, clock tree rebuilt for power: in progress.** The locked
+  limits now bound workload power to 70 mW on every layout. Every level of
+  the register clock tree below the domain heads is built by the flow's own
+  scripts, with leaf buffers of drive 4 holding up to 7 registers and at
+  most one delay cell at each domain, branch and tap in place of 909 pad
+  buffers (design description, section 6.1). A trial build of that tree on
+  the nineteenth run's placement drew 59.96 mW on the first stepping
+  against 79.66 mW, with register skew 0.201 ns slow and 0.166 ns fast
+  against 0.280 and 0.267 ns, and passed every sign-off check but two,
+  both mended since in the flow (run record "clock power", section 3).
+  The run of record of release 1.3, one clean `make signoff` of the mended
+  flow, has not finished, so release 1.2 below stays the signed-off one.
 - **First stepping, 7.405 ns (135.036 MHz), function of release 1.1:
   SIGNOFF PASS** with `signoff/acq_engine.toml`, on a base that carries
   75 full and 8 gate-only spare clusters.
@@ -121,9 +133,11 @@ which follow the memory addresses of a run, so the layouts of two clean
 runs differed from detailed placement on. Clean rebuilds of release 1.1 on
 this and another machine gave setup slacks between +0.198 and +0.224 ns for
 the first stepping and +0.133 and +0.177 ns for the second, hold slacks
-between +0.054 and +0.058 ns, and cell areas 0.24% apart. No rebuild of the
-fixed flow on another machine has been compared, so a difference between
-machines with identical inputs is not excluded.
+between +0.054 and +0.058 ns, and cell areas 0.24% apart. The nineteenth
+run, one clean `make signoff` of release 1.2 (commit fef5b02) on another
+machine, signed off all three layouts with every figure of
+`runs/signoff.csv` equal, and the same register skew (run record
+"repeatability of clean runs", section 6).
 
 ## What is open
 
