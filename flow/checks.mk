@@ -47,6 +47,7 @@ clock-report:
 	failed=0; for corner in slow fast; do \
 	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SHIFT_WIRE_UM=$(CLOCK_SHIFT_WIRE_UM) \
+	  CLOCK_SHIFT_FILE=$(CHECKS_DIR)/clock/leaf_shift_$$corner.tsv \
 	    $(OPENROAD) -log $(CHECKS_DIR)/clock/$$corner.log scripts/clock_report.tcl || failed=1; \
 	done; exit $$failed
 

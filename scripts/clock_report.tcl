@@ -88,6 +88,43 @@ foreach clock {clk_acq clk_smp} {
   }
 }
 
+# ---------------------------------------------------------------- domains
+# Insertion and skew of each clock domain of clk_acq: the registers below one
+# clock gate, or below one head buffer or the port where no gate is passed.
+# Informative only; the limit applies to the clock as a whole.
+proc domain_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "port [[lindex [$net getBTerms] 0] getName]" }
+    set master [[$driver getMaster] getName]
+    if {[string match *slgcp* $master] || [string match clkhead_* [$driver getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return [$driver getName] }
+    set net [$input getNet]
+  }
+}
+
+set domain_times [dict create]
+foreach pin [all_registers -clock clk_acq -clock_pins] {
+  if {[get_full_name [get_cells -of_objects $pin]] in $macros} continue
+  lassign [rising_arrivals $pin] times missing
+  if {$missing} continue
+  dict lappend domain_times [domain_of $pin] [lindex $times 0]
+}
+puts "clk_acq domains: [dict size $domain_times]"
+puts [format "  %-48s %9s %7s %7s %7s %7s" domain registers min mean max skew]
+foreach domain [lsort [dict keys $domain_times]] {
+  set times [dict get $domain_times $domain]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  puts [format "  %-48s %9d %7.3f %7.3f %7.3f %7.3f" $domain [llength $times] $low \
+          [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}]]
+}
+
 # ---------------------------------------------------------------- macro clock pins
 # An offset is how much earlier than the mean clk_acq register the macro's clock arrives.
 foreach macro [lsort $macros] {
@@ -458,6 +495,18 @@ if {[llength $shifts]} {
             [expr {$leaf_driver($name) eq "NULL" ? "-" : [$leaf_driver($name) getName]}] \
             $leaf_cell($name) $leaf_sinks($name)]
   }
+}
+
+# Every leaf's shift, for the record
+if {[info exists ::env(CLOCK_SHIFT_FILE)] && $::env(CLOCK_SHIFT_FILE) ne ""} {
+  set handle [open $::env(CLOCK_SHIFT_FILE) w]
+  puts $handle [join {net driver cell sinks shift_ns} "\t"]
+  foreach entry [lsort -index 0 $shifts] {
+    lassign $entry name shift
+    puts $handle [join [list $name [expr {$leaf_driver($name) eq "NULL" ? "-" : [$leaf_driver($name) getName]}] \
+                        $leaf_cell($name) $leaf_sinks($name) [format %.4f $shift]] "\t"]
+  }
+  close $handle
 }
 
 # ---------------------------------------------------------------- margin
