@@ -48,6 +48,11 @@ with extracted parasitics.
    1622560  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  repeatability.rst
    1622560  ECO rd. 1 7.187        +0.104   0        +0.074   0         0     924,098 um2  repeatability.rst
    1622560  CR-1      7.187        +0.104   0        +0.074   0         0     924,098 um2  cr1_metal.rst
+   fef5b02  routed    7.405        +0.207   0        +0.074   0         0     924,074 um2  repeatability.rst
+   fef5b02  ECO rd. 1 7.187        +0.104   0        +0.074   0         0     924,098 um2  repeatability.rst
+   fef5b02  CR-1      7.187        +0.104   0        +0.074   0         0     924,098 um2  repeatability.rst
+   c3fc9a3  global rt 7.405        +0.204   --       +0.051   0         --    --           clock_power.rst
+   c3fc9a3  routed    7.405        -0.011   -0.011   +0.068   0         0     844,630 um2  clock_power.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -69,3 +74,10 @@ the fourteenth's at every stage.
 The 1622560 rows are the seventeenth run, the run of record of release
 1.2: one clean ``make signoff`` that built and signed off all three layouts
 (SIGNOFF PASS, 28, 29 and 29 checks), with the fifteenth run's figures.
+The fef5b02 rows are the nineteenth run, one clean ``make signoff`` of
+release 1.2 on another machine, with every figure of the seventeenth run.
+The c3fc9a3 rows are the trial build of the clock tree of release 1.3 on
+the nineteenth run's placement (global route in the flow's own view,
+routed in sign-off's), which failed sign-off on the setup of one port path
+and on the extraction of one spare tie net (run record "clock power",
+section 3).
