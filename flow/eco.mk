@@ -19,9 +19,11 @@ post-route-hold:
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_func   HOLD_STEP=repair HOLD_MODE=func
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_shift  HOLD_STEP=repair HOLD_MODE=shift
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_route  HOLD_STEP=route
+	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_opens  HOLD_STEP=opens
+	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_reroute HOLD_STEP=reroute
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_report_func  HOLD_STEP=report HOLD_MODE=func
 	$(HOLD_STAGE) RUN_LOG_NAME_STEM=5_4_hold_report_shift HOLD_STEP=report HOLD_MODE=shift
-	@grep -h "FLW-910[1245]" $(LOGS)/5_4_hold_*.log
+	@grep -h "FLW-910[124-8]" $(LOGS)/5_4_hold_*.log
 
 # ============================================================================
 # Timing ECO rounds

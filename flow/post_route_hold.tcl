@@ -26,6 +26,8 @@ set input [dict get {
   repair,func  5_3_fillcell.odb
   repair,shift 5_4_hold_func.odb
   route        5_4_hold_shift.odb
+  opens        5_route.odb
+  reroute      5_route.odb
   report       5_route.odb
 } [expr {$step eq "repair" ? "$step,$mode" : $step}]]
 
@@ -82,9 +84,89 @@ if {$step eq "extract"} {
   exit
 }
 
+set drt_args [list -output_drc $reports/5_4_hold_drc.rpt -or_seed $::env(OR_SEED) \
+                -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}] -verbose 1]
+source $::env(PROJECT_ROOT)/flow/spef_open.tcl
+
+# ---------------------------------------------------------------- extraction opens
+# With the clock tree of release 1.3 the extraction left pin A2 of
+# spare_g6_aoi apart from the rest of spare_g6_hi0_net, although the router,
+# LVS and sign-off's trace found its wires joined, and sign-off's parasitics
+# check failed on that net. Routed again as it was, the net came out the
+# same, also with another seed or with its tie cell one site over. The
+# routed database is extracted in a session of its own, because the
+# extraction drops the router's patches, and a second session mirrors the
+# cell of each stray pin in place and routes its nets again from new guides.
+if {$step eq "opens"} {
+  extract 5_4_hold_open
+  set open [spef_open_pins $results/5_4_hold_open.spef]
+  set handle [open $results/5_4_hold_open.txt w]
+  dict for {name pins} $open { puts $handle [join [concat $name $pins] " "] }
+  close $handle
+  if {[dict size $open]} {
+    utl::warn FLW 9106 "extraction leaves pins apart on [dict size $open] nets: $open"
+  } else {
+    utl::info FLW 9107 "extraction joins every pin"
+  }
+  exit
+}
+
+if {$step eq "reroute"} {
+  set open [dict create]
+  set handle [open $results/5_4_hold_open.txt r]
+  while {[gets $handle line] >= 0} {
+    if {[string trim $line] ne ""} { dict set open [lindex $line 0] [lrange $line 1 end] }
+  }
+  close $handle
+  if {![dict size $open]} {
+    utl::info FLW 9109 "post-route hold reroute: nothing to route again"
+    exit
+  }
+  set mirror {R0 MY MY R0 MX R180 R180 MX}
+  global_route -start_incremental
+  set nets [dict create]
+  dict for {name pins} $open {
+    dict set nets $name 1
+    foreach pin $pins {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      set box [$inst getBBox]
+      set left [$box xMin]
+      set bottom [$box yMin]
+      $inst setOrient [dict get $mirror [$inst getOrient]]
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
+      }
+      utl::info FLW 9106 "[$inst getName] mirrored to [$inst getOrient]"
+    }
+  }
+  dict for {name flag} $nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  detailed_route {*}$drt_args
+  check_placement
+  global_connect
+  write_db $results/5_route.odb
+  utl::info FLW 9109 "post-route hold reroute done, [dict size $nets] nets"
+  exit
+}
+
 # ---------------------------------------------------------------- report
 if {$step eq "report"} {
   extract 5_route_$mode
+  if {$mode eq "func"} {
+    set open [spef_open_pins $results/5_route_$mode.spef]
+    if {[dict size $open]} {
+      utl::warn FLW 9108 "extraction still leaves pins apart on [dict size $open] nets: $open"
+    } else {
+      utl::info FLW 9107 "extraction joins every pin"
+    }
+  }
   annotate 5_route_$mode
   report_slack after
   report_checks -path_delay min -group_path_count 10 -format end
@@ -110,8 +192,6 @@ if {$step eq "route"} {
   }
   utl::info FLW 9104 "non-default rule dropped on $ndr_nets nets"
 
-  set drt_args [list -output_drc $reports/5_4_hold_drc.rpt -or_seed $::env(OR_SEED) \
-                  -droute_end_iter [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}] -verbose 1]
   set start [clock seconds]
   detailed_route {*}$drt_args
   set rounds 0
@@ -121,55 +201,6 @@ if {$step eq "route"} {
   }
   utl::info FLW 9105 "detailed route with $rounds antenna rounds: [expr {[clock seconds] - $start}] s"
 
-  # With the clock tree of release 1.3 the extraction left pin A2 of
-  # spare_g6_aoi apart from the rest of spare_g6_hi0_net, although the
-  # router, LVS and sign-off's trace found its wires joined, and sign-off's
-  # parasitics check failed on that net. Routed again as it was, the net
-  # came out the same, also with another seed or with its tie cell one site
-  # over. Each cell of a pin left apart is therefore mirrored in place, and
-  # its nets are routed again from new guides, up to three times.
-  source $::env(PROJECT_ROOT)/flow/spef_open.tcl
-  define_process_corner -ext_model_index 0 X
-  set mirror {R0 MY MY R0 MX R180 R180 MX}
-  set open [dict create]
-  for {set round 0} {$round < 3} {incr round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/5_4_hold_open.spef
-    set open [spef_open_pins $results/5_4_hold_open.spef]
-    if {![dict size $open]} break
-    utl::warn FLW 9106 "extraction leaves pins apart on [dict size $open] nets: $open"
-    global_route -start_incremental
-    set nets [dict create]
-    dict for {name pins} $open {
-      dict set nets $name 1
-      foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        set box [$inst getBBox]
-        set left [$box xMin]
-        set bottom [$box yMin]
-        $inst setOrient [dict get $mirror [$inst getOrient]]
-        set box [$inst getBBox]
-        lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + $left - [$box xMin]}] [expr {$y + $bottom - [$box yMin]}]
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] 1 }
-        }
-        utl::info FLW 9106 "[$inst getName] mirrored to [$inst getOrient]"
-      }
-    }
-    dict for {name flag} $nets {
-      set net [$block findNet $name]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental
-    detailed_route {*}$drt_args
-  }
-  if {[dict size $open]} {
-    utl::warn FLW 9108 "extraction still leaves pins apart on [dict size $open] nets: $open"
-  } else {
-    utl::info FLW 9107 "extraction joins every pin, after $round rerouting rounds"
-  }
   check_antennas -report_file $reports/5_4_hold_antennas.log
 
   filler_placement $::env(FILL_CELLS)
