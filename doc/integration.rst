@@ -16,8 +16,11 @@ TopMetal2 to the chip. The hand-off views are the GDS, the LEF abstract, the
 late and early Liberty timing models at the slow, typical and fast corners,
 the netlist, the SPEF and the SDC of each mode.
 
-Release 1.2 hands off three layouts of one base, which carries 83 clusters of
-spare cells for later metal changes (design description, section 4.5). The
+Release 1.3 hands off three layouts of one base, which carries 83 clusters of
+spare cells for later metal changes (design description, section 4.5), as
+release 1.2 did. Its register clock tree was rebuilt for power (design
+description, section 6.1), which changes the clock insertion delay that the
+timing views carry. The
 first stepping (7.405 ns) and the second stepping (7.187 ns) have the
 function of release 1.1. The CR-1 layout adds the grid saturation flag in
 RESULT word 9 bit 18 (interface description of the patched copy) and

@@ -134,3 +134,64 @@ corner, an SRAM lead of 1.058 to 1.127 ns at the slow corner and 0.530 to
 fast corner. The smallest margin of a leaf next to a full spare cluster was
 0.495 ns for setup and 0.054 ns for hold, both on the placement
 estimate.
+
+4 Twenty-second and twenty-third runs
+=====================================
+
+The twenty-second run, one clean ``make signoff NUM_CORES=8`` of commit
+69de431, built the base with the mended flow. Its placement and clock tree
+equal the trial's (``3_place.odb`` and ``4_cts.odb`` byte-equal), and its
+post-route stage found and mended the open of ``spare_g6_hi0_net``
+(FLW-9106, FLW-9107). The extraction that found it ran in the routing
+session, though, and dropped the router's patches before the database was
+written: sign-off's routing check then failed on 9,648 min-area markers
+(Metal2 to Metal4) and 8 spacing markers. The run was stopped, and the extraction and the mending
+now run in sessions of their own.
+
+The twenty-third run is ``make signoff NUM_CORES=8 SIGNOFF_JOBS=12
+SIGNOFF_ARGS=--record`` of commit 7e29537 in a fresh clone, whose build
+folder was given the twenty-second run's stage outputs from synthesis to
+detailed routing. Their inputs are equal by content hash, so make rebuilt
+the stages from the post-route hold stage on, and all sign-off and own
+checks of the three layouts. This was done to finish within the session;
+a fully clean ``make signoff`` of that commit has not been run.
+
+The first stepping of the twenty-third run signed off (SIGNOFF PASS, 28
+checks) at 59.96 mW, setup +0.080 ns and hold +0.067 ns at 7.405 ns. The
+extraction open of ``spare_g6_hi0_net`` was found and mended as on the
+trial (FLW-9106, FLW-9107), and sign-off's parasitics, routing and slack
+checks passed. The first invocation stopped at the final stage, because the
+seeded build folder lacked ``5_route.sdc``, which the routing stage
+writes; with that file taken from the twenty-second run the same
+``make signoff`` went on from the final stage.
+
+5 Release 1.3
+=============
+
+``make clock-power`` on the twenty-third run's first stepping gives the
+parts below, against release 1.2 (section 1).
+
+.. table:: First stepping by part, release 1.2 and 1.3
+
+   ============================== ============= ============= =============
+   part                           release 1.2   release 1.3   change
+   ============================== ============= ============= =============
+   trunk and domain levels        1.78 mW       2.26 mW       +0.48 mW
+   tap buffers and balance cells  1.36 mW       2.53 mW       +1.17 mW
+   levels inside the taps         5.47 mW       --            -5.47 mW
+   leaf buffers                   16.06 mW      5.33 mW       -10.73 mW
+   balance pads                   4.19 mW       --            -4.19 mW
+   clock gates, SRAM branch,      2.11 mW       1.40 mW       -0.71 mW
+   clk_smp, dummy loads
+   clock tree                     30.96 mW      11.51 mW      -19.45 mW
+   registers                      18.57 mW      18.47 mW      -0.10 mW
+   macros                         22.10 mW      22.11 mW      0
+   other logic                    8.03 mW       7.87 mW       -0.16 mW
+   total                          79.66 mW      59.96 mW      -19.70 mW
+   ============================== ============= ============= =============
+
+The clock tree has 1,581 cells against 3,476. Its 1,005 ``clk_acq`` leaves
+of ``sg13g2_buf_4`` hold 5.70 registers on average (664 of them hold 7),
+against 1,358 leaves of 4.22 in release 1.2. The registers' clock pins did
+not draw more power with the slower leaf edges. The plan had estimated the
+tree at 15.5 mW and the registers at 2 mW more.

@@ -2,20 +2,20 @@ name,figure,value
 acq_engine,bench_block_cycles,4162
 acq_engine,bench_butterflies,1
 acq_engine,bench_period_cycles,22272
-acq_engine,cell_area_um2,924074
+acq_engine,cell_area_um2,844630
 acq_engine,core_area_um2,3.7731e+06
 acq_engine,die_area_um2,3.86338e+06
 acq_engine,excepted_endpoints,182
 acq_engine,exceptions,14
-acq_engine,hold_slack_ns,0.073738
+acq_engine,hold_slack_ns,0.067489
 acq_engine,max_delays_ns,7
 acq_engine,period_cycle_product,22272
 acq_engine,period_ns,7.405
-acq_engine,power_mw,79.6633
-acq_engine,setup_slack_ns,0.206545
+acq_engine,power_mw,59.9589
+acq_engine,setup_slack_ns,0.080315
 acq_engine,synth_cells,48018
 acq_engine,timed_endpoints,28782
-acq_engine,wire_length_um,3.18809e+06
+acq_engine,wire_length_um,3.14151e+06
 acq_engine_m1,bench_block_cycles,4162
 acq_engine_m1,bench_butterflies,1
 acq_engine_m1,bench_period_cycles,22272
