@@ -291,6 +291,16 @@ more clock pin and 150 um of wire on a leaf are given per leaf by the clock
 report, and the base keeps that much slack on the leaves next to full
 spare clusters.
 
+The tree of release 1.3 has 1,581 cells against 3,476, and drew 11.5 mW of
+the first stepping's 60.0 mW against 31.0 mW of 79.7 mW (run record "clock
+power", section 5). Its register skew is 0.201 ns at the slow corner and
+0.166 ns at the fast corner against 0.280 and 0.267 ns, still over the
+150 ps target, and its SRAM lead is 1.06 to 1.13 ns at the slow corner.
+Sign-off's mean register clock arrival at the slow corner rose from 2.55
+to 2.73 ns, and the derates on that longer uncommon path cost setup: the
+first stepping keeps +0.080 ns against +0.207 ns. The clock-pin slew at the
+typical corner rose from 45.9 to 73.5 ps, half of its 150 ps limit.
+
 7 Timing plan
 =============
 

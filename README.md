@@ -10,14 +10,15 @@ the code-Doppler slip, transformed by a 32-point Doppler FFT and added as
 power into a 128 x 32 noncoherent grid, whose eight strongest cells are
 reported. The block holds 15 SRAM macros and was planned at about 32,000
 logic cells. The synthesized netlist has 48,018 cells (38,209 logic cells and
-6,011 registers). The routed base of release 1.2 has 57,438 placed
-instances, 1,387 of them spare cells, and 924,074 um2 of cell area
-(sign-off of the run of record, figures `synth_cells`, `logic_cells`,
-`registers`, `placed_cells` and `cell_area_um2`).
+6,011 registers). The routed base of release 1.3 has 55,239 placed
+instances, 1,387 of them spare cells, and 844,630 um2 of cell area, against
+57,438 and 924,074 um2 in release 1.2 (sign-off of the run of record,
+figures `synth_cells`, `logic_cells`, `registers`, `placed_cells` and
+`cell_area_um2`).
 
 ![routed layout](runs/routed.png)
 
-The picture is the routed GDS of the CR-1 layout of the run of record (seventeenth run, commit 1622560).
+The picture is the routed GDS of the CR-1 layout of release 1.2 (seventeenth run, commit 1622560).
 
 ## Status
 
@@ -25,51 +26,61 @@ The RTL in `rtl/` was frozen at commit 7af651a and changed once since, in
 commit fc22763 (fill lanes reset; design description, section 2). CR-1 is a
 patch on a copy of it (`eco/cr1_function.patch`).
 
-- **Release 1.3, clock tree rebuilt for power: in progress.** The locked
-  limits now bound workload power to 70 mW on every layout. Every level of
-  the register clock tree below the domain heads is built by the flow's own
+- **Release 1.3, register clock tree rebuilt for power.** The locked limits
+  bound workload power to 70 mW on every layout. Every level of the
+  register clock tree below the domain heads is now built by the flow's own
   scripts, with leaf buffers of drive 4 holding up to 7 registers and at
   most one delay cell at each domain, branch and tap in place of 909 pad
-  buffers (design description, section 6.1). A trial build of that tree on
-  the nineteenth run's placement drew 59.96 mW on the first stepping
-  against 79.66 mW, with register skew 0.201 ns slow and 0.166 ns fast
-  against 0.280 and 0.267 ns, and passed every sign-off check but two,
-  both mended since in the flow (run record "clock power", section 3).
-  The run of record of release 1.3, one clean `make signoff` of the mended
-  flow, has not finished, so release 1.2 below stays the signed-off one.
-- **First stepping, 7.405 ns (135.036 MHz), function of release 1.1:
-  SIGNOFF PASS** with `signoff/acq_engine.toml`, on a base that carries
-  75 full and 8 gate-only spare clusters.
-- **Second stepping, 7.187 ns (139.128 MHz): SIGNOFF PASS** with
-  `signoff/acq_engine_s2.toml` after one timing ECO round that touched
-  5 of 57,438 instances (0.01%, spares not counted and none touched).
-- **CR-1, grid saturation flag, by metal only at 7.187 ns: SIGNOFF PASS**
-  with `signoff/acq_engine_m1.toml`: 9 spare cells used, no cell added,
-  removed, moved or resized, base layers, pins and clock tree frozen from
-  the second stepping (the flag flop listed), `equiv` and `rtl` against the
-  patched RTL.
-- **Release 1.2: tag v1.2, on the commit that records it.** The base, both steppings, the CR-1 change and
-  their sign-off come from the seventeenth run, one clean `make signoff
-  NUM_CORES=8 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` of commit 1622560
-  (SIGNOFF PASS with 28, 29 and 29 checks, the lock not compared in the
-  clone). `signoff run --release` then passed on all three with the locked
-  limits compared (SIGNOFF PASS with 30, 31 and 31 checks, `runs/release_1.2.txt`).
-  The run's `make signoff` exits with status 2 only because the own register
-  skew check fails (What is open). Its databases and figures equal those of
-  the fifteenth run, from which release 1.2 was first recorded with a CR-1
-  layout made again on that run's build by `make cr1-eco` (run record "repeatability
-  of clean runs", section 5). The hand-off views of all three layouts were
-  written and checked from the seventeenth run's databases by `make views`
-  with the scripts of commit b41839d (integration notes, section 7.4). The
-  commits after 1622560 change only the views, the documents and the run
-  records, none of the inputs of `make signoff`.
-- Release 1.1 (commit 76fd6a8, tag v1.1) signed off both steppings of the
-  base without spares on the thirteenth run, and release 1.0 (commit
-  432ac47, tag v1.0) on the eighth build. Both are superseded. Release 1.1
-  is rebuilt from its tag with `git checkout v1.1` and `make signoff` in a
-  clean clone. Its flow still removed the SRAM tie cells in address order,
-  so its figures vary a little between rebuilds (run record
-  "repeatability of clean runs").
+  buffers (design description, section 6.1). RTL, outline, pins, macro
+  placement, power grid and spare clusters are those of release 1.2.
+- **First stepping, 7.405 ns (135.036 MHz): SIGNOFF PASS** with
+  `signoff/acq_engine.toml` (28 checks), at 59.96 mW against 79.66 mW.
+- **Second stepping, 7.187 ns (139.128 MHz): in progress.** The first
+  timing ECO round on the new base resized 3 cells and moved 1 (3 of 55,239
+  instances touched, 0.01%), and failed `signoff/acq_engine_s2.toml` on one
+  endpoint by 0.052 ns; the second round is running.
+- **CR-1, grid saturation flag, by metal only at 7.187 ns: in progress.**
+  It is made again by the same script on the new second stepping once
+  that has passed.
+- **Run of record: the twenty-third run**, `make signoff NUM_CORES=8
+  SIGNOFF_JOBS=12 SIGNOFF_ARGS=--record` of commit 7e29537 in a fresh
+  clone, whose build folder was given the stage outputs from synthesis to
+  detailed routing of the twenty-second run, a clean `make signoff` of
+  commit 69de431 stopped at its first sign-off. Those stages have equal
+  inputs by content hash in both commits, and make rebuilt everything from
+  the post-route hold stage on. A fully clean `make signoff` of the
+  release commit has not been run (What is open). The run's `make signoff`
+  exits non-zero only because the own register skew check fails.
+  `signoff run --release` of the first stepping with the lock compared is running.
+- Release 1.2 (commit fef5b02, tag v1.2) signed off all three layouts at
+  79.7, 82.0 and 82.0 mW on the seventeenth run. It stays buildable from
+  its tag and is superseded. Release 1.1 (commit 76fd6a8, tag v1.1) and
+  release 1.0 (commit 432ac47, tag v1.0) are superseded too.
+
+Workload power at the typical corner, from sign-off's power report and
+`make clock-power` (run record "clock power"):
+
+| layout | release 1.2 | release 1.3 | clock tree, 1.2 to 1.3 |
+|---|---|---|---|
+| first stepping, 7.405 ns | 79.7 mW | 60.0 mW | 31.0 to 11.5 mW |
+| second stepping, 7.187 ns | 82.0 mW | in progress | -- |
+| CR-1, 7.187 ns | 82.0 mW | in progress | -- |
+
+The first stepping's power by part:
+
+| part | release 1.2 | release 1.3 |
+|---|---|---|
+| leaf buffers | 16.06 mW (1,347 `sg13g2_buf_16`) | 5.33 mW (1,005 `sg13g2_buf_4`) |
+| levels inside the taps | 5.47 mW | none |
+| balance pads | 4.19 mW (909 `sg13g2_buf_4`) | none |
+| tap buffers and balance cells | 1.36 mW | 2.53 mW |
+| trunk and domain levels | 1.78 mW | 2.26 mW |
+| gates, SRAM branch, `clk_smp`, dummy loads | 2.11 mW | 1.40 mW |
+| clock tree | 30.96 mW | 11.51 mW |
+| registers | 18.57 mW | 18.47 mW |
+| macros | 22.10 mW | 22.11 mW |
+| other logic | 8.03 mW | 7.87 mW |
+| total | 79.66 mW | 59.96 mW |
 
 The outline was fixed at RTL freeze and is held by the locked limits.
 
@@ -78,38 +89,36 @@ The outline was fixed at RTL freeze and is held by the locked limits.
 | die | 2478.72 x 1558.62 | 3.863 mm2 |
 | core | 2458.56 x 1538.46 (1.598:1) | 3.782 mm2 |
 
-Targets against measured figures of the run of record. Slack is the worst
-over both modes, setup at the slow corner and hold at the fast corner.
+Targets against measured figures of the run of record (twenty-third run).
+Slack is the worst over both modes, setup at the slow corner and hold at
+the fast corner.
 
 | target | limit | first stepping (7.405 ns) | second stepping (7.187 ns) | CR-1 (7.187 ns) |
 |---|---|---|---|---|
-| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.207 ns | +0.104 ns | +0.104 ns |
-| hold slack, both modes | 0 | +0.074 ns | +0.074 ns | +0.074 ns |
-| `clk_smp` period | 15.273 ns | met | met | met |
-| shift mode, both tester clocks | 40 ns | setup +4.802 ns | met | met |
-| sequencer link and snapshot budgets | 65% and 45% of the period outside | met (sdc, constrained) | met | met |
-| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | routing passes | routing passes |
+| `clk_acq` period, setup slack | 7.405 ns, then 7.187 ns | +0.080 ns | in progress | -- |
+| hold slack, both modes | 0 | +0.067 ns | in progress | -- |
+| power at the workload | at most 70 mW | 59.96 mW | -- mW | -- mW |
+| `clk_smp` period | 15.273 ns | met | in progress | -- |
+| sequencer link and snapshot budgets | 65% and 45% of the period outside | met (sdc, constrained) | in progress | -- |
+| signal layers, grid | Metal2 to Metal5, grid on Metal5 and TopMetal1 | routing passes | in progress | -- |
 | outline | die 3,863,300 to 3,863,400 um2 | 3,863,383 um2 | frozen | frozen |
 | cycles per period x butterflies | at most 25,000 | 22,272 x 1 | same RTL | same |
 | cycles added per block | at most 4,500 | 4,162 | same RTL | same |
-| testbench on RTL and both netlists | 10 runs (12 for CR-1) pass | pass | pass | pass (bench 16 items, gatesim 24 of 24) |
-| coverage, lines and branches | 90% | 98.8%, 97.3% | same RTL | 98.8%, 97.3% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20 | same RTL | 28 of 30, 17 of 20 |
-| RTL against netlist | every register paired | pass (rtl, equiv) | pass | pass against the patched RTL |
-| DRC, LVS, antennas, routing | clean | clean | clean | clean (drc 0, lvs, antenna, routing pass) |
-| static IR drop | 2% per rail | 0.19% | 0.20% | 0.20% |
-| power at the workload | about 100 mW | 79.7 mW | 82.0 mW | 82.0 mW |
-| clock-pin slew, typical | 150 ps | 45.9 ps | 45.9 ps | 45.9 ps |
-| ECO change budget | at most 4% of instances, no new flop | -- | 5 instances (0.01%) | metal only: 0 cells changed, 30 nets rerouted |
-| utilization, placed with spares | 53% at the start | 52.68% at the floorplan, 58.0% placed | frozen | frozen |
-| register clock skew (plan) | 150 ps | 280 ps slow, 267 ps fast, missed | frozen tree | frozen tree |
-| SRAM clock ahead of registers (plan) | about 0.9 ns slow, 0.35 ns fast | 1.02 to 1.13 ns slow, 0.58 to 0.67 ns fast | frozen tree | frozen tree |
-| scan shift through every chain | 8 chains | 6,011 flops pass | 6,011 flops pass | 6,012 flops pass, the flag flop on chain 6 |
-| no unknown control output after reset | four-state | passes | passes | passes |
-| spares (own report) | kinds complete, reach 150 and 250 um | pass: 75 + 8 clusters, worst 134.7, 137.8 and 243.8 um | pass | pass, 9 used |
-| hand-off views | LEF, early and late Liberty at 3 corners, netlist, SPEF, SDC at 3 corners | made; LEF, model (setup, hold, load sweep) and SDC checks pass at 3 corners | made; LEF, model (setup, hold, load sweep) and SDC checks pass at 3 corners | made; LEF, model (setup, hold, load sweep) and SDC checks pass at 3 corners |
+| coverage, mutants, RTL against netlist | as locked | pass | in progress | -- |
+| DRC, LVS, antennas, routing | clean | clean | in progress | -- |
+| static IR drop | 2% per rail | 0.10% | in progress | -- |
+| clock-pin slew, typical | 150 ps | 73.5 ps | frozen tree | frozen tree |
+| ECO change budget | at most 4% of instances, no new flop | -- | 3 instances (0.01%) | -- |
+| register clock skew (plan) | 150 ps, not above 280 and 267 ps | 201 ps slow, 166 ps fast, missed | frozen tree | frozen tree |
+| SRAM clock ahead of registers (plan) | 0.7 to 1.2 ns slow, 0.35 ns fast | 1.06 to 1.13 ns slow, 0.53 to 0.62 ns fast | frozen tree | frozen tree |
+| leaf margin for one more clock pin and 150 um | slack at least the shift | shift 0.057 ns slow, 0.025 ns fast; smallest margin 0.037 ns setup, 0.045 ns hold | in progress | -- |
+| leaf nets of `clk_acq` | at most 7 sinks | 1,005 nets, 5.70 sinks mean | frozen tree | one leaf of 8 with the flag flop |
+| scan shift through every chain | 8 chains | 6,011 flops pass | in progress | -- |
+| no unknown control output after reset | four-state | passes | in progress | -- |
+| spares (own report) | kinds complete, reach 150 and 250 um | pass | in progress | -- |
+| hand-off views | LEF, Liberty at 3 corners, netlist, SPEF, SDC | not yet made | not yet made | not yet made |
 
-Spares of the base by kind, and what CR-1 used of them:
+Spares of the base by kind, and what CR-1 used of them in release 1.2:
 
 | kind | per full cluster | in the base | used by CR-1 |
 |---|---|---|---|
@@ -121,36 +130,41 @@ Spares of the base by kind, and what CR-1 used of them:
 
 ## Repeatability
 
-Three clean runs at 8 threads on this machine (fourteenth, fifteenth and
-seventeenth runs) wrote identical base databases at every stage, from
-synthesis to `6_final.odb`. Only the dates in the GDS and SPEF headers
-differ. The seventeenth run's second stepping and CR-1 layout have the same
-DEF as the fifteenth run's, and all three layouts the same sign-off figures
-(run record "repeatability of clean runs"). No figure of the fixed flow has
-varied between clean rebuilds on this machine. Up to release
-1.1 the SRAM tie cells were removed in the order of their odb handles,
-which follow the memory addresses of a run, so the layouts of two clean
-runs differed from detailed placement on. Clean rebuilds of release 1.1 on
-this and another machine gave setup slacks between +0.198 and +0.224 ns for
-the first stepping and +0.133 and +0.177 ns for the second, hold slacks
-between +0.054 and +0.058 ns, and cell areas 0.24% apart. The nineteenth
-run, one clean `make signoff` of release 1.2 (commit fef5b02) on another
-machine, signed off all three layouts with every figure of
-`runs/signoff.csv` equal, and the same register skew (run record
-"repeatability of clean runs", section 6).
+Three clean runs at 8 threads on one machine (fourteenth, fifteenth and
+seventeenth runs) wrote identical base databases of release 1.2 at every
+stage, from synthesis to `6_final.odb`, and the nineteenth run, one clean
+`make signoff` of release 1.2 (commit fef5b02) on another machine, signed
+off all three layouts with every figure of `runs/signoff.csv` equal and the
+same register skew (run record "repeatability of clean runs", sections 5
+and 6). For release 1.3, the twenty-second run's placement and clock tree
+are byte-equal to the nineteenth run's placement and to the trial build's
+tree, which ran at 6 threads, while its global route differs from the
+trial's. Up to release 1.1 the SRAM tie cells were removed in the order of
+their odb handles, so the layouts of two clean runs differed from detailed
+placement on.
 
 ## What is open
 
 The first item is listed in `signoff/pending`. The others are weaknesses
 recorded in the documents that they name.
 
-- **Register clock skew** (the plan's target, an own check): 280 ps at the
-  slow corner and 267 ps at the fast corner on the run of record, against
-  150 ps. Three tree structures were tried and recorded; the best reached
-  205 and 237 ps (sixth database, run record "clk_acq tree built on compact
-  taps"). The spread is between taps, which the tap balance evens only to
-  about 0.12 ns at the slow corner before repair and legalisation. Sign-off's
-  clock checks (port skew, clock-pin slew) pass.
+- **Register clock skew** (the plan's target, an own check): 201 ps at the
+  slow corner and 166 ps at the fast corner on the run of record, against
+  150 ps, within release 1.2's 280 and 267 ps. The domains differ in wire,
+  and delay cells scale between the corners more than wire does, so one
+  cell at each domain, branch and tap evens the taps to about 0.14 ns at
+  both corners (run record "clock power", section 2). Earlier trees gave
+  280/267 ps and at best 205/237 ps. Sign-off's clock checks (port skew,
+  clock-pin slew) pass.
+- **The run of record is not a fully clean run.** Its build folder was
+  given the twenty-second run's stages from synthesis to detailed routing,
+  whose inputs are equal by content hash. A clean `make signoff` of the
+  release commit takes about three hours and has not been run.
+- The second stepping and the CR-1 layout of release 1.3 are being signed
+  off; until they pass, release 1.2 (tag v1.2) is the release that signs
+  off all three layouts.
+- The longer clock insertion of the new tree costs setup: the first
+  stepping keeps +0.080 ns at 7.405 ns against +0.207 ns in release 1.2.
 - The CR-1 bench's twelve runs take about 52 s together, over the 40 s that
   the sign-off guide asks for all runs, because the run that shows the flag
   set and then cleared needs three blocks (run record "CR-1 grid saturation
