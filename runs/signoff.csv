@@ -36,17 +36,17 @@ acq_engine_m1,wire_length_um,3.18995e+06
 acq_engine_s2,bench_block_cycles,4162
 acq_engine_s2,bench_butterflies,1
 acq_engine_s2,bench_period_cycles,22272
-acq_engine_s2,cell_area_um2,924098
+acq_engine_s2,cell_area_um2,844654
 acq_engine_s2,core_area_um2,3.7731e+06
 acq_engine_s2,die_area_um2,3.86338e+06
 acq_engine_s2,excepted_endpoints,182
 acq_engine_s2,exceptions,14
-acq_engine_s2,hold_slack_ns,0.073738
+acq_engine_s2,hold_slack_ns,0.067489
 acq_engine_s2,max_delays_ns,7
 acq_engine_s2,period_cycle_product,22272
 acq_engine_s2,period_ns,7.187
-acq_engine_s2,power_mw,82.0045
-acq_engine_s2,setup_slack_ns,0.10412
-acq_engine_s2,synth_cells,57110
+acq_engine_s2,power_mw,61.7248
+acq_engine_s2,setup_slack_ns,0.08525
+acq_engine_s2,synth_cells,54972
 acq_engine_s2,timed_endpoints,28782
-acq_engine_s2,wire_length_um,3.18811e+06
+acq_engine_s2,wire_length_um,3.14153e+06
