@@ -195,3 +195,11 @@ of ``sg13g2_buf_4`` hold 5.70 registers on average (664 of them hold 7),
 against 1,358 leaves of 4.22 in release 1.2. The registers' clock pins did
 not draw more power with the slower leaf edges. The plan had estimated the
 tree at 15.5 mW and the registers at 2 mW more.
+
+The second stepping took two timing ECO rounds on the new base. Round 1
+resized 3 cells and moved 1, and failed sign-off by 0.052 ns on one
+endpoint (``u_fft.bit_d[2]`` to ``b2_im[3]`` of lane 0); round 2, from
+round 1's parasitics, passed (SIGNOFF PASS, 29 checks). Together they
+touched 5 of 55,239 instances (5 resized, 2 moved). At 7.187 ns the second
+stepping draws 61.73 mW: clock tree 11.85 mW, registers 19.00 mW, leaves
+5.49 mW. Release 1.2's second stepping drew 82.0 mW.

@@ -53,6 +53,9 @@ with extracted parasitics.
    fef5b02  CR-1      7.187        +0.104   0        +0.074   0         0     924,098 um2  repeatability.rst
    c3fc9a3  global rt 7.405        +0.204   --       +0.051   0         --    --           clock_power.rst
    c3fc9a3  routed    7.405        -0.011   -0.011   +0.068   0         0     844,630 um2  clock_power.rst
+   7e29537  routed    7.405        +0.080   0        +0.067   0         0     844,630 um2  clock_power.rst
+   7e29537  ECO rd. 1 7.187        -0.052   -0.052   +0.067   0         0     844,643 um2  clock_power.rst
+   7e29537  ECO rd. 2 7.187        +0.085   0        +0.067   0         0     844,654 um2  clock_power.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -81,3 +84,6 @@ the nineteenth run's placement (global route in the flow's own view,
 routed in sign-off's), which failed sign-off on the setup of one port path
 and on the extraction of one spare tie net (run record "clock power",
 section 3).
+The 7e29537 rows are the twenty-third run, the run of record of release
+1.3, whose build folder held the twenty-second run's stages up to detailed
+routing (run record "clock power", section 4).
