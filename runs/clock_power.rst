@@ -203,3 +203,11 @@ round 1's parasitics, passed (SIGNOFF PASS, 29 checks). Together they
 touched 5 of 55,239 instances (5 resized, 2 moved). At 7.187 ns the second
 stepping draws 61.73 mW: clock tree 11.85 mW, registers 19.00 mW, leaves
 5.49 mW. Release 1.2's second stepping drew 82.0 mW.
+
+The CR-1 layout was made again by the same script on the new second
+stepping (SIGNOFF PASS, 29 checks): 9 spares used, no cell changed,
+25 nets rerouted and 9 added. Its flag flop joined the leaf
+``clkleaf_473_clk``, which held 7 registers and now holds 8, within the
+kit's fanout limit, and the spare report names it. It draws 61.73 mW, as
+the second stepping does. All three layouts of release 1.3 are within the
+70 mW goal, so the power rows left the pending list.

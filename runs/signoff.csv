@@ -19,20 +19,20 @@ acq_engine,wire_length_um,3.14151e+06
 acq_engine_m1,bench_block_cycles,4162
 acq_engine_m1,bench_butterflies,1
 acq_engine_m1,bench_period_cycles,22272
-acq_engine_m1,cell_area_um2,924098
+acq_engine_m1,cell_area_um2,844654
 acq_engine_m1,core_area_um2,3.7731e+06
 acq_engine_m1,die_area_um2,3.86338e+06
 acq_engine_m1,excepted_endpoints,182
 acq_engine_m1,exceptions,14
-acq_engine_m1,hold_slack_ns,0.073738
+acq_engine_m1,hold_slack_ns,0.067489
 acq_engine_m1,max_delays_ns,7
 acq_engine_m1,period_cycle_product,22272
 acq_engine_m1,period_ns,7.187
-acq_engine_m1,power_mw,82.0058
-acq_engine_m1,setup_slack_ns,0.10412
+acq_engine_m1,power_mw,61.7252
+acq_engine_m1,setup_slack_ns,0.085745
 acq_engine_m1,synth_cells,47857
 acq_engine_m1,timed_endpoints,28788
-acq_engine_m1,wire_length_um,3.18995e+06
+acq_engine_m1,wire_length_um,3.14331e+06
 acq_engine_s2,bench_block_cycles,4162
 acq_engine_s2,bench_butterflies,1
 acq_engine_s2,bench_period_cycles,22272
