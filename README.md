@@ -124,7 +124,7 @@ the fast corner.
 | ECO change budget | at most 4% of instances, no new flop | -- | 5 instances (0.01%), 2 rounds | metal only: 9 spares used, 0 cells changed, 25 nets rerouted and 9 added |
 | register clock skew (plan) | 150 ps, not above 280 and 267 ps | 201 ps slow, 166 ps fast, missed | frozen tree | frozen tree |
 | SRAM clock ahead of registers (plan) | 0.7 to 1.2 ns slow, 0.35 ns fast | 1.06 to 1.13 ns slow, 0.53 to 0.62 ns fast | frozen tree | frozen tree |
-| leaf margin for one more clock pin and 150 um | slack at least the shift | shift 0.057 ns slow, 0.025 ns fast; smallest margin 0.037 ns setup, 0.045 ns hold | smallest margin 0.067 ns setup, 0.051 ns hold (run by hand, see below) | see below |
+| leaf margin for one more clock pin and 150 um | slack at least the shift | shift 0.057 ns slow, 0.025 ns fast; smallest margin 0.037 ns setup, 0.045 ns hold | smallest margin 0.067 ns setup, 0.051 ns hold (run by hand) | smallest margin 0.067 ns setup, 0.051 ns hold (run by hand) |
 | leaf nets of `clk_acq` | at most 7 sinks | 1,005 nets, 5.70 sinks mean | frozen tree | one leaf of 8 with the flag flop |
 | scan shift through every chain | 8 chains | 6,011 flops pass | 6,011 flops pass | 6,012 flops pass, the flag flop on its chain |
 | no unknown control output after reset | four-state | passes | passes | passes |
