@@ -61,9 +61,8 @@ patch on a copy of it (`eco/cr1_function.patch`).
   `6_final.sdc` that their flow variants do not write (fixed since, and run
   by hand on the run's databases: leaf margins pass, smallest 0.067 ns
   setup and 0.051 ns hold on the second stepping). `signoff run --release`
-  with the lock compared passed on the first stepping (30 checks) and the
-  second stepping (31 checks); on the CR-1 layout it had not finished
-  when this was written (`runs/release_1.3.txt`). The hand-off views of
+  with the lock compared passed on all three layouts (30, 31 and 31
+  checks, `runs/release_1.3.txt`). The hand-off views of
   release 1.3 have not been made (What is open).
 - Release 1.2 (commit fef5b02, tag v1.2) signed off all three layouts at
   79.7, 82.0 and 82.0 mW on the seventeenth run. It stays buildable from
