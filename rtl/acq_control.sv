@@ -225,7 +225,10 @@ module acq_control (
   assign idle         = state == S_IDLE;
   assign code_loading = (state == S_CODE_LOAD) | (state == S_CODE_FILL)
                       | (state == S_CODE_FFT)  | (state == S_CODE_WINDOW);
-  assign running      = ~idle & ~code_loading;
+  // From the cycle in which the last block's result is loaded
+  // (S_BLOCK_END of the last block) the hypothesis is finished: its result is
+  // pending and a sample reset no longer aborts it.
+  assign running      = ~idle & ~code_loading & ~((state == S_BLOCK_END) & last_block);
 
   assign sample_abort = running & smp_reset_active & ~smp_reset_seen;
   assign abort_now    = cmd_abort | sample_abort;
