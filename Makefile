@@ -265,6 +265,7 @@ own-checks-second:
 
 ci:
 	$(PYTHON) model/test_model.py
+	bash tests/unit/control/run.sh
 	$(MAKE) --no-print-directory spare-report-test cr1-changes-test clock-power-test spef-open-test
 	signoff run signoff/acq_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	$(MAKE) --no-print-directory place

@@ -1013,6 +1013,64 @@ module control_tb;
     log_q.delete();
   endtask
 
+  // ---------------------------------------------------------------- sample reset at the last result
+  // Raise smp_reset_active at a falling edge, so that the next rising edge
+  // samples it in the chosen cycle, and release it ten cycles later.
+  task automatic sample_reset_in(input bit load_cycle, input string what);
+    int waited = 0;
+    @(negedge clk);
+    while (!(load_cycle ? result_load : peak_done) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 20000) fail({what, ": cycle not reached"});
+    smp_reset_active = 1'b1;
+    wait_cycles(10);
+    smp_reset_active = 1'b0;
+  endtask
+
+  task automatic test_sample_reset_last();
+    $display("test sample reset at the last result");
+    reset_all();
+    load_twiddle(8'h01);
+    load_code(8'h02);
+    send_config(11'h0, 32'h0, 32'h0, 16'd1);
+
+    // Reset in the result load cycle
+    send_packet(TYPE_SIGNS, 8'h03, '{32'h0000_00A3});
+    send_empty(TYPE_START, 8'h04);
+    sample_reset_in(1'b1, "reset with the result load");
+    expect_result(8'h04, 1, 0, 1, 0, "result with a sample reset");
+    expect_silence(100, "after the result with a sample reset");
+    expect_log(K_HYP, 0, "reset with the result load");
+    expect_periods(0, "reset with the result load");
+    expect_block_phase(0, 32'h0000_00A3, "reset with the result load");
+    foreach (log_q[i])
+      if (log_q[i].kind == K_ABORT) begin
+        fail("abort pulse after the last result load");
+        break;
+      end
+    expect_log_empty(20, "idle after the result with a sample reset");
+    send_empty(TYPE_ABORT, 8'h05);
+    expect_status(8'h05, 1, 1, 0, 4'b1000, "abort after the result with a sample reset");
+    wait_cycles(4);
+    log_q.delete();
+
+    // Reset in the peak_done cycle
+    send_packet(TYPE_SIGNS, 8'h06, '{32'h0000_00A6});
+    send_empty(TYPE_START, 8'h07);
+    sample_reset_in(1'b0, "reset with peak_done");
+    expect_error(8'h07, ERROR_SAMPLE_RESET, 4'd0, "sample reset with peak_done");
+    expect_silence(100, "no result after the sample reset");
+    while (log_q.size() != 0 && log_q[0].kind != K_ABORT) void'(log_q.pop_front());
+    expect_log(K_ABORT, 0, "sample reset with peak_done");
+    expect_log_empty(20, "no start after the sample reset");
+    send_empty(TYPE_ABORT, 8'h08);
+    expect_status(8'h08, 1, 1, 0, 4'b1000, "abort after the sample reset with peak_done");
+    wait_cycles(4);
+    log_q.delete();
+  endtask
+
   // ---------------------------------------------------------------- transmit order
   task automatic test_priority();
     $display("test priority");
@@ -1103,6 +1161,7 @@ module control_tb;
     test_hypothesis();
     test_hypothesis_aborts();
     test_sample_reset();
+    test_sample_reset_last();
     test_priority();
     test_saturation();
 

@@ -218,7 +218,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model tests, the bad cases of the spare report and of the
+It runs the model tests, the link and control unit bench, the bad cases of the spare report and of the
 metal change count, `signoff run --only lock,design,bench,coverage,mutants`,
 the flow through placement with its checks, `signoff run --early` on the
 placed database and the floorplan and scan check. `make place`, `make cts`,
