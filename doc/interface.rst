@@ -80,7 +80,9 @@ A word that arrives where a header is due and lacks the marker is dropped
 and counted in the dropped-word count, and the receiver waits for the next
 word with the marker. A header of an unknown type, or of a known type with a
 length other than the one listed, is answered by an error (``BAD_TYPE`` or
-``BAD_LENGTH``), and its stated number of payload words is dropped.
+``BAD_LENGTH``), and its stated number of payload words is dropped. Payload
+words of a refused packet are not counted. Types 0x8 to 0xA are refused on
+input as ``BAD_TYPE``.
 
 3.2 Packet types
 ----------------
@@ -155,7 +157,10 @@ The result header carries the tag of the START packet of its hypothesis.
 
 The event bits gather every event since the last status packet, and the
 header carries the tag of the packet that raised the latest of them. The
-flags and counters are those of the cycle in which the header is sent.
+event bits are those gathered before the header is first offered, and later
+events go to the next status packet. The flags and counters of a status
+packet, and the lost-error count of an error packet, are those of the cycle
+in which its header is taken.
 
 .. table:: ERROR payload
 
@@ -209,7 +214,7 @@ word with two butterfly lanes and 20,000 with one. Each packet is handled as the
    CODE      while idle and the twiddle table valid   code invalid at the header, valid when the
                                                       spectrum is stored, status event
    START     while idle with both tables valid        a hypothesis of N blocks starts
-   ABORT     always                                   section 4.3
+   ABORT     always, with length 0                    section 4.3
    ========= ======================================== ==========================================
 
 A refused packet's payload is dropped. Where several conditions fail, the
@@ -222,20 +227,22 @@ After a START the ingress discards beats up to the next one with
 ``s_axis_tuser`` set, and each block then runs 32 periods. A period fills
 2,048 points, runs the 21 FFT passes and writes one matrix row. After the 32nd
 period the block phase starts once the sign queue holds a word for the block
-and the result of the block before has been sent in full. The block phase
-takes the oldest sign word, reads the matrix, runs the Doppler FFT, updates
-the grid and the peak list and then makes the block's result pending. After
-the block phase of block N - 1 the engine is idle. Samples are taken in
-stream order across all periods and stalls.
+and the result made before it, of this hypothesis or the previous one, has
+been sent in full. The block phase takes the oldest sign word, reads the
+matrix, runs the Doppler FFT, updates the grid and the peak list and then
+makes the block's result pending. After the block phase of block N - 1 the
+engine is idle. Samples are taken in stream order across all periods and
+stalls.
 
 4.3 Abort
 ---------
 
 An ABORT is taken in every state and is answered by a status packet with
 event bit 11. While running, the hypothesis stops and no further result is
-made; a result that is already pending is still sent. During the processing
-of a code load the load stops, the code table stays invalid and event bit 10
-is set. The sign queue is emptied in every state.
+made, but a result that is already pending is still sent. During the
+processing of a code load the load stops, the code table stays invalid and
+event bit 10 is set. In every state the sign queue is emptied and the engine
+is idle for the next packet.
 
 4.4 Transmit order
 ------------------
@@ -244,24 +251,26 @@ The transmitter sends one packet at a time, whole, and chooses the next in
 this order: a pending result, the SAMPLE_RESET error, a refused START, the
 pending error, the pending status. The refused START and the SAMPLE_RESET
 error each have their own register with its tag. All other refusals share
-one pending-error register, and a refusal that finds it full only increments
-the lost-error count, as does a second refused START or SAMPLE_RESET before
-the first is sent.
+one pending-error register. Each register is free again from the cycle in
+which the header of its packet is first offered, and a refusal that finds
+its register full only increments the lost-error count.
 
 4.5 Requests that meet
 ----------------------
 
 The outcome is fixed wherever two requests can meet on one resource.
 
-- Refused packets under result back-pressure: the receive side goes on, the
-  first refusal waits in its register and later ones are counted as lost.
+- Refused packets under result back-pressure: the receive side goes on,
+  each register keeps one refusal, and a refusal that finds its register
+  full is counted as lost.
 - Table loads against a running FFT or a hypothesis: refused with NOT_IDLE.
 - Configuration during a hypothesis: stored, and used only by the next START.
 - Peaks of equal value: the cell taken first in the order of the functional
   specification stays ahead.
 - Result, error and status pending together: the order of section 4.4.
 - Events that arrive while a status packet is pending or being sent: they
-  are gathered into the next status packet.
+  go to that packet until its header is first offered, and to the next
+  status packet after that (section 3.2).
 
 5 Resets
 ========
@@ -273,26 +282,29 @@ The outcome is fixed wherever two requests can meet on one resource.
 zero, marks both tables invalid, empties the sign queue, clears every pending
 packet and counter, and holds ``seq_cfg_ready`` and ``seq_res_valid`` low. It
 also flushes the snapshot FIFO. ``s_axis_tready`` falls synchronously to
-``clk_smp`` within three ``clk_smp`` cycles of ``rst_acq_n`` falling, and
-rises again only after ``rst_acq_n`` has risen and the FIFO is empty. Beats
-accepted after ``rst_acq_n`` falls are discarded. ``seq_cfg_ready`` rises
-within three ``clk_acq`` cycles of ``rst_acq_n`` rising, and a word offered in
-that cycle is taken.
+``clk_smp`` within three ``clk_smp`` cycles of ``rst_acq_n`` falling and
+rises as section 5.2 gives. Beats accepted after ``rst_acq_n`` falls are
+discarded. ``seq_cfg_ready`` rises within three ``clk_acq`` cycles of
+``rst_acq_n`` rising, and a word offered in that cycle is taken.
 
 5.2 Reset of clk_smp
 --------------------
 
 ``rst_smp_n`` low holds ``s_axis_tready`` low, asynchronously from its
-falling edge, and empties the FIFO. A hypothesis in progress is aborted and
-answered by a SAMPLE_RESET error, while the configuration, the tables and a
-code load in progress are kept. ``s_axis_tready`` rises within six
-``clk_smp`` cycles of ``rst_smp_n`` rising, provided that ``clk_acq`` is out of
-reset.
+falling edge, and empties the FIFO. ``rst_smp_n`` aborts the hypothesis
+that runs when it falls, and the abort is answered by a SAMPLE_RESET error.
+A hypothesis started while ``rst_smp_n`` is low waits for the stream. For a
+hypothesis started, or whose last result becomes pending, within four
+``clk_acq`` cycles of the fall the outcome is free. An abort by ``rst_smp_n``
+empties the sign queue, as an ABORT does, and otherwise the queue is kept.
+The configuration, the tables and a code load in progress are kept.
+``s_axis_tready`` rises within six ``clk_smp`` cycles of the later of
+``rst_acq_n`` and ``rst_smp_n`` rising.
 
 5.3 Reset length
 ----------------
 
-Each reset must be held low for at least 8 ``clk_smp`` cycles (123 ns, about
+Each reset must be held low for at least 8 ``clk_smp`` cycles (122.2 ns, about
 17 ``clk_acq`` cycles), which covers the reset handshake of the FIFO between
 the two domains. Both may be asserted together in any order.
 
@@ -303,5 +315,6 @@ the two domains. Both may be asserted together in any order.
   the links have no framing other than the headers.
 - ``rst_smp_n`` must also reset the snapshot memory's stream port.
 - The snapshot memory sets ``s_axis_tuser`` on beat 0 of the snapshot and
-  replays the snapshot from its start after its end.
+  replays the snapshot from its start after its end. A snapshot holds at
+  least 256 beats.
 - ``scan_en`` and ``scan_mode`` are tied low in function.

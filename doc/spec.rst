@@ -89,6 +89,8 @@ restarts the fill at point 0 with the NCO phase at zero, so beats that an
 earlier snapshot left in the FIFO never reach the result. After the first
 period's fill ``s_axis_tuser`` is ignored as data and sets the status flag
 ``snapshot_restart`` of the hypothesis, which every later result reports.
+The flag is set when a period takes the beat, and the result of the block
+whose periods take the beat is the first to report it.
 
 3 FFT datapath
 ==============
