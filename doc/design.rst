@@ -146,7 +146,7 @@ and the scan pins on the south edge under the FFT datapath.
 4.4 Outline at freeze
 ---------------------
 
-The RTL is frozen at commit 7af651a, the last commit that changed ``rtl/``.
+The outline was fixed on the RTL of commit 7af651a, at RTL freeze.
 Measured on its synthesized netlist with tie cells split, synthesis buffers
 removed and every flop swapped to its scan twin (``make size``), the
 scan-inserted logic is 46,315 cells (6,056 flops) of 737,091 um2, and the

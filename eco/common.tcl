@@ -61,9 +61,15 @@ proc bypass_buffer {name} {
   }
   [$inst findITerm A] disconnect
   [$inst findITerm X] disconnect
+  # A protected flop or macro at the load keeps its cell and place, and
+  # only the net at its pin changes, as in mend_hold.
   foreach iterm $loads {
+    set load [$iterm getInst]
+    set touch [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $in_net
+    $load setDoNotTouch $touch
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
