@@ -220,9 +220,10 @@ A metal-only change must also find a free load on the nets that it joins.
 The tree builder clusters leaves to 7 sinks and the clock fanout split holds
 every net that clocks a register to 7 loads, one under the kit's limit, so
 each leaf of ``clk_acq`` keeps a free load. The reset tree of ``clk_acq``
-is buffered to the limit of 8, and the spare report checks that a reset
-net with a free load lies within reach of every full cluster that has a
-register within reach.
+is buffered to the limit of 8, and the spare report checks that a leaf
+and a reset net with a free load lie within reach of every full cluster
+that has a clk_acq register within reach. The free loads of the clk_smp
+nets, which clock and reset the ingress FIFO, are not checked.
 
 5 Power grid
 ============

@@ -91,6 +91,11 @@ spare-report-test:
 	$(PYTHON) scripts/spare_report.py $(CHECKS_DIR)/spare_test/changed.dump > $(CHECKS_DIR)/spare_test/changed.txt \
 	  || { cat $(CHECKS_DIR)/spare_test/changed.txt; echo "spare-report-test: the CR-1 leaf of 8 failed"; exit 1; }
 	@grep "clknet_leaf_1: 8 sinks" $(CHECKS_DIR)/spare_test/changed.txt
+	$(PYTHON) scripts/spare_report.py tests/cases/spare_free_load_far/spares.dump \
+	  | grep "^FAIL spare_f28: nearest leaf clock net with a free load 158 um, reach 150$$"
+	$(PYTHON) tests/cases/spare_missing_kind/make_case.py --smp $(CHECKS_DIR)/spare_test/smp.dump
+	$(PYTHON) scripts/spare_report.py $(CHECKS_DIR)/spare_test/smp.dump > $(CHECKS_DIR)/spare_test/smp.txt \
+	  || { cat $(CHECKS_DIR)/spare_test/smp.txt; echo "spare-report-test: clusters beside clk_smp registers failed"; exit 1; }
 
 # The extraction-open finder of the post-route stage must name the net of
 # the bad case and nothing in the joined one.

@@ -105,6 +105,9 @@ while {[llength $nets]} {
     puts $out "leaf [$net getName] $loads [join [lmap pin $pins { join $pin , }] " "]"
   }
 }
+foreach name [lsort [dict keys $::acq_registers]] {
+  puts $out "acq_register $name"
+}
 
 # ---------------------------------------------------------------- reset nets
 # Nets that clear clk_acq registers, and the buffers and inverters ahead of

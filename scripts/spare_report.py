@@ -26,7 +26,7 @@ SPARE_NAME = re.compile(r"^spare_([fg])(\d+)_(\w+)$")
 
 def read_dump(path, problems):
     dump = {"core": None, "halo": None, "macros": [], "cells": [], "pins": collections.defaultdict(list),
-            "leaves": [], "resets": []}
+            "leaves": [], "resets": [], "acq_registers": set()}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -50,6 +50,8 @@ def read_dump(path, problems):
                     points = [tuple(float(v) for v in pin.split(",")) for pin in fields[count:]]
                     entry = (fields[1], int(fields[2]), points)
                     dump["leaves" if kind == "leaf" else "resets"].append(entry)
+                elif kind == "acq_register":
+                    dump["acq_registers"].add(fields[1])
                 elif kind == "error":
                     problems.append("dump: " + " ".join(fields[1:]))
                 else:
@@ -245,10 +247,14 @@ def main():
             problems.append("no clk_acq reset net found")
         free_resets = [reset for reset in dump["resets"] if reset[1] < FANOUT_LIMIT]
         print(f"clk_acq reset nets: {len(dump['resets'])}, with a free load: {len(free_resets)}")
-        # Free loads are judged at clusters that have a register within reach,
-        # since a change elsewhere has no register to join.
+        # Free loads are judged at clusters that have a clk_acq register within
+        # reach, since a change elsewhere has no clk_acq register to join. The
+        # clk_smp registers of the ingress FIFO do not count: their clock and
+        # reset nets are not the ones judged here.
+        if not dump["acq_registers"]:
+            problems.append("dump: no acq_register line")
         registers = numpy.array([(x, y) for name, master, x, y, _ in dump["cells"]
-                                 if master.startswith("sg13g2_sdf") and not name.startswith("spare_")])
+                                 if name in dump["acq_registers"]])
         worst_reset, worst_leaf = (0.0, ""), (0.0, "")
         idle = []
         for name, x, y in full_places:
@@ -268,7 +274,7 @@ def main():
             if distance_leaf > reach:
                 problems.append(f"{name}: nearest leaf clock net with a free load {distance_leaf:.0f} um, "
                                 f"reach {reach:.0f}")
-        print(f"full clusters with no register within reach: {len(idle)} ({', '.join(idle[:8])})")
+        print(f"full clusters with no clk_acq register within reach: {len(idle)} ({', '.join(idle[:8])})")
         print(f"farthest free reset load from a full cluster: {worst_reset[0]:.1f} um ({worst_reset[1]})")
         print(f"farthest free leaf clock load from a full cluster: {worst_leaf[0]:.1f} um ({worst_leaf[1]})")
 
