@@ -178,13 +178,13 @@ proc spare {prefix role} {
   return $inst
 }
 
-# The one logic load of a net on a cell of a kind, at a pin. With several
-# allowed, the first by name is taken.
+# The one logic load of a net on a cell of a kind, at a pin (a pattern of
+# pin names). With several allowed, the first by name is taken.
 proc load_on {root pattern pin what {several 0}} {
   set found [dict create]
   foreach load [logic_loads $root] {
     lassign $load inst name
-    if {$name eq $pin && [regexp $pattern [master_of $inst]]} { dict set found [$inst getName] $inst }
+    if {[regexp "^($pin)\$" $name] && [regexp $pattern [master_of $inst]]} { dict set found [$inst getName] $inst }
   }
   if {[dict size $found] == 0 || ([dict size $found] > 1 && !$several)} {
     stop "$what: [dict size $found] loads of [$root getName] match"
@@ -213,17 +213,154 @@ proc expect_driver {net pattern what} {
   return $inst
 }
 
+# ---------------------------------------------------------------- clamp by function
+# The standard cells' output functions from the typical Liberty, as Tcl
+# expressions over masks held in the array v
+proc cell_functions {} {
+  set path ""
+  foreach file $::env(LIB_FILES) {
+    if {[string match *sg13g2_stdcell_typ* [file tail $file]]} { set path $file }
+  }
+  if {$path eq ""} { stop "no typical standard-cell Liberty in LIB_FILES" }
+  set functions [dict create]
+  set cell ""
+  set pin ""
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} continue
+    if {[regexp {^\s*function\s*:\s*"([^"]+)"} $line -> text]} {
+      set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {$v(&)}]
+      dict set functions $cell $pin [string map {! ~ * & + |} $text]
+    }
+  }
+  close $handle
+  return $functions
+}
+
+proc random_word {width} {
+  set word 0
+  for {set bit 0} {$bit < $width} {incr bit 30} { set word [expr {($word << 30) | int(rand() * (1 << 30))}] }
+  return [expr {$word & ((1 << $width) - 1)}]
+}
+
+# Nets of the grid adder's fan-out equal to clamp = addend_over | carry out
+# of addend + old_value, or to its complement, found by simulating 512
+# random words: a dict of net name -> 1 for clamp, 0 for its complement
+proc clamp_nets {} {
+  set functions [cell_functions]
+  set width 512
+  set mask [expr {(1 << $width) - 1}]
+  expr {srand(1)}
+
+  # Inputs: addend_over mostly low, so that the carry decides
+  set value [dict create]
+  set over_net [pin_net [register u_grid.addend_over] Q]
+  set over [expr {[random_word $width] & [random_word $width] & [random_word $width]}]
+  dict set value [$over_net getName] $over
+  set inputs [list $over_net]
+  set carry 0
+  for {set bit 0} {$bit < 16} {incr bit} {
+    set a_net [pin_net [register "u_grid.addend\[$bit\]"] Q]
+    set b_net [pin_net [register "u_grid.old_value\[$bit\]"] Q]
+    set a [random_word $width]
+    set b [random_word $width]
+    dict set value [$a_net getName] $a
+    dict set value [$b_net getName] $b
+    lappend inputs $a_net $b_net
+    set carry [expr {($a & $b) | ($carry & ($a ^ $b))}]
+  }
+  set clamp [expr {$over | $carry}]
+
+  # Fan-out cone through combinational cells
+  set cone [dict create]
+  set todo $inputs
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || [$master isBlock] || [$master isSequential]} continue
+      if {[dict exists $cone [$inst getName]]} continue
+      if {![dict exists $functions [$master getName]]} continue
+      dict set cone [$inst getName] $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend todo [$output getNet] }
+      }
+    }
+    if {[dict size $cone] > 5000} { stop "clamp search: cone over 5000 cells" }
+  }
+
+  # Evaluation in topological order; nets from outside the cone are random
+  # or, on tie cells, constant
+  set found [dict create]
+  set pending [dict keys $cone]
+  while {[llength $pending]} {
+    set waiting {}
+    foreach name $pending {
+      set inst [dict get $cone $name]
+      set ready 1
+      array unset v
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [[$iterm getMTerm] getName]
+        if {$net eq "NULL"} { set v($pin) 0; continue }
+        if {![dict exists $value [$net getName]]} {
+          set source [driver $net]
+          if {$source ne "NULL" && [dict exists $cone [$source getName]]} { set ready 0; break }
+          set constant ""
+          if {$source ne "NULL" && [dict exists $functions [master_of $source]]} {
+            set text [lindex [dict values [dict get $functions [master_of $source]]] 0]
+            if {$text in {0 1}} { set constant [expr {$text ? $mask : 0}] }
+          }
+          dict set value [$net getName] [expr {$constant eq "" ? [random_word $width] : $constant}]
+        }
+        set v($pin) [dict get $value [$net getName]]
+      }
+      if {!$ready} { lappend waiting $name; continue }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin [[$iterm getMTerm] getName]
+        set result [expr {[expr [dict get $functions [master_of $inst] $pin]] & $mask}]
+        set net [$iterm getNet]
+        dict set value [$net getName] $result
+        if {$result == $clamp} { dict set found [$net getName] 1 }
+        if {$result == ($clamp ^ $mask)} { dict set found [$net getName] 0 }
+      }
+    }
+    if {[llength $waiting] == [llength $pending]} { stop "clamp search: the cone has a loop" }
+    set pending $waiting
+  }
+  return $found
+}
+
 # ============================================================================
 # Trace
 # ============================================================================
 # Grid unit: the clamp of the adder, the first-update strobe and the update
-# strobe. Synthesis keeps the clamp and the strobe only inverted.
+# strobe. The clamp is found by its function, since synthesis shapes it
+# differently from one netlist to the next: up to release 1.3 it was an
+# AOI221 that gave it inverted, in release 1.4 a NAND4 that gives it as it
+# is. The complement is taken where both exist. Sign-off's equivalence
+# check of the patched RTL judges the result.
 set value_first  [register u_grid.value_first]
 set stage_valid  [register {u_grid.stage_valid[4]}]
-set addend_over  [register u_grid.addend_over]
 
-set clamp_gate [load_on [pin_net $addend_over Q] {^sg13g2_a221oi} C1 "grid clamp"]
-set clamp_n    [pin_net $clamp_gate Y]
+set clamp_found [clamp_nets]
+if {![dict size $clamp_found]} { stop "no net of the grid adder's fan-out equals the clamp" }
+set clamp_sense [expr {0 in [dict values $clamp_found] ? 0 : 1}]
+set clamp_root ""
+foreach name [lsort [dict keys $clamp_found]] {
+  set net [buffer_root [$block findNet $name]]
+  if {[dict get $clamp_found $name] == $clamp_sense && [dict exists $clamp_found [$net getName]]} {
+    set clamp_root $net
+    break
+  }
+}
+if {$clamp_root eq ""} { stop "the clamp nets have no root among them" }
+set clamp_gate [driver $clamp_root]
 
 set first_load [expect_driver [pin_net $value_first D] {^sg13g2_o21ai} "value_first load"]
 set first_gate [expect_driver [pin_net $first_load B1] {^sg13g2_nand3} "first-update strobe"]
@@ -249,11 +386,20 @@ if {[buffer_root [pin_net $result_bit Q]] ni $hold_pins} {
 set next_data_n  [pin_net $enable_gate A1]
 
 set restart   [register u_link.result_restart]
-set word9_use [load_on [pin_net $restart Q] {^sg13g2_a22oi} A2 "word 9 bit 17 select"]
-set word9     [buffer_root [pin_net $word9_use A1]]
+set restart_q [buffer_root [pin_net $restart Q]]
+set word9_use [load_on $restart_q {^sg13g2_a22oi} {A1|A2|B1|B2} "word 9 bit 17 select"]
+set partner   [dict create A1 A2 A2 A1 B1 B2 B2 B1]
+set word9 ""
+foreach iterm [$word9_use getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {[dict exists $partner $pin] && [$iterm getNet] ne "NULL" && [buffer_root [$iterm getNet]] eq $restart_q} {
+    set word9 [buffer_root [pin_net $word9_use [dict get $partner $pin]]]
+  }
+}
+if {$word9 eq ""} { stop "word 9 bit 17 select: no pin of [$word9_use getName] on result_restart" }
 expect_driver $word9 {^sg13g2_inv} "word-9 select"
 
-foreach {name net} [list clamp_n $clamp_n first_update_n $first_n stage_valid_n $strobe_n \
+foreach {name net} [list [expr {$clamp_sense ? "clamp" : "clamp_n"}] $clamp_root first_update_n $first_n stage_valid_n $strobe_n \
                       next_data_18_n $next_data_n word_9 $word9] {
   utl::info FLW 9323 "traced $name: [$net getName]"
 }
@@ -274,8 +420,8 @@ set link_cluster [nearest_cluster [centre $result_bit] [list $grid_cluster]]
 # nearest the clamp gate.
 set clamp_cluster [nearest_cluster [centre $clamp_gate] [list $grid_cluster $link_cluster]]
 set load_gate  [spare $clamp_cluster nor0]
-set clamp_copies [lrange [buffer_tree $clamp_n] 1 end]
-if {![llength $clamp_copies]} { stop "the clamp [$clamp_n getName] has no buffered copy" }
+set clamp_copies [lrange [buffer_tree $clamp_root] 1 end]
+if {![llength $clamp_copies]} { stop "the clamp [$clamp_root getName] has no buffered copy" }
 set clamp_tap [nearest_free $clamp_copies [centre $load_gate] "buffered clamp"]
 set flag       [spare $grid_cluster flop0]
 set keep_gate  [spare $grid_cluster aoi]
@@ -327,8 +473,16 @@ set flag_keep_n [new_net cr1_flag_next_n]
 set flag_next   [new_net cr1_flag_next]
 set flag_link   [new_net cr1_flag_link]
 
+# A clamp found as it is passes the cluster's second inverter first.
+set clamp_n_tap $clamp_tap
+if {$clamp_sense} {
+  set clamp_inverter [spare $clamp_cluster inv1]
+  set clamp_n_tap [new_net cr1_clamp_n]
+  connect $clamp_inverter A $clamp_tap
+  connect $clamp_inverter Y $clamp_n_tap
+}
 connect $load_gate A $strobe_n
-connect $load_gate B $clamp_tap
+connect $load_gate B $clamp_n_tap
 connect $load_gate Y $load_clamp
 connect $keep_gate A1 $flag_q
 connect $keep_gate A2 $first_n
