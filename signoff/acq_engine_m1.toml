@@ -39,8 +39,8 @@ max    = 7.187
 [frozen]
 start  = "$build/orfs/results/ihp-sg13g2/acq_engine/eco/6_final.odb"
 keep   = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_f24_flop0"]
-reason = "CR-1 by metal only on the routed second stepping; spare_f24_flop0, the spare flop nearest u_grid.value_first, takes the flag register and joins that register's leaf of the grid unit's gated clock"
+except = ["spare_f34_flop0"]
+reason = "CR-1 by metal only on the routed second stepping; spare_f34_flop0, the flop of the unused full cluster nearest u_grid.value_first, takes the flag register and joins that register's leaf of the grid unit's gated clock"
 
 # ---------------------------------------------------------------- power
 # Feed points: the chip's TopMetal2 rails (horizontal, 100 um pitch per net,
