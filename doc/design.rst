@@ -234,8 +234,8 @@ Metal5 stripes across its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins.
 TopMetal2 carries no wire of the block. The integration notes assume chip
 TopMetal2 rails at a 100 um pitch per net, and their crossings with the
 TopMetal1 straps are the sources of the static drop analysis. The block's
-share of the drop is at most 2% of the supply on each rail. The expected
-power is about 100 mW at the typical corner.
+share of the drop is at most 2% of the supply on each rail. The workload
+power is given in the integration notes, section 6.
 
 6 Clock tree
 ============

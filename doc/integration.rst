@@ -99,7 +99,9 @@ The block's VDD and VSS pins are its TopMetal1 vertical straps. The static
 drop analysis assumes chip TopMetal2 rails at a 100 um pitch for each net,
 joined to every TopMetal1 strap that they cross. The block's own share of the
 drop budget is 2% of the supply on each rail, which the chip must add to
-its own drop. The expected power is about 100 mW at the typical corner.
+its own drop. The workload power at the typical corner, from sign-off's
+power report of release 1.4, is 59.7 mW on the first stepping, 61.5 mW on
+the second stepping and 61.5 mW on the CR-1 layout.
 
 7 Views
 =======
