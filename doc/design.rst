@@ -256,7 +256,7 @@ The SRAM branch leads the register mean by 1.10 ns at the slow corner,
 because with 0.95 ns the read path into the word registers missed setup at
 global route.
 
-6.1 Tree of release 1.3
+6.1 Register clock tree
 -----------------------
 
 Release 1.2 clocked the registers through 1,347 leaf buffers of drive 16
@@ -292,15 +292,17 @@ more clock pin and 150 um of wire on a leaf are given per leaf by the clock
 report, and the base keeps that much slack on the leaves next to full
 spare clusters.
 
-The tree of release 1.3 has 1,581 cells against 3,476, and drew 11.5 mW of
-the first stepping's 60.0 mW against 31.0 mW of 79.7 mW (run record "clock
-power", section 5). Its register skew is 0.201 ns at the slow corner and
-0.166 ns at the fast corner against 0.280 and 0.267 ns, still over the
-150 ps target, and its SRAM lead is 1.06 to 1.13 ns at the slow corner.
-Sign-off's mean register clock arrival at the slow corner rose from 2.55
-to 2.73 ns, and the derates on that longer uncommon path cost setup: the
-first stepping keeps +0.080 ns against +0.207 ns. The clock-pin slew at the
-typical corner rose from 45.9 to 73.5 ps, half of its 150 ps limit.
+In the first stepping of release 1.4 (twenty-fourth run) the tree has
+1,525 cells against release 1.2's 3,476, and draws 10.97 mW of the
+workload's 59.70 mW against 31.0 mW of 79.7 mW (run record "release 1.4").
+Its register skew is 0.204 ns at the slow corner and 0.183 ns at the fast
+corner against 0.280 and 0.267 ns, still over the 150 ps target, and its
+SRAM lead is 1.06 to 1.14 ns at the slow corner and 0.50 to 0.59 ns at the
+fast corner. The longer insertion costs setup through the derates on the
+uncommon path: the first stepping keeps +0.030 ns at 7.405 ns, against
++0.207 ns in release 1.2. The shift of one more clock pin and 150 um of wire
+is at most 0.054 ns at the slow corner and 0.024 ns at the fast corner. The
+clock-pin slew at the typical corner is 75.6 ps, half of its 150 ps limit.
 
 7 Timing plan
 =============

@@ -16,17 +16,18 @@ TopMetal2 to the chip. The hand-off views are the GDS, the LEF abstract, the
 late and early Liberty timing models at the slow, typical and fast corners,
 the netlist, the SPEF and the SDC of each mode.
 
-Release 1.3 hands off three layouts of one base, which carries 83 clusters of
-spare cells for later metal changes (design description, section 4.5), as
-release 1.2 did. Its register clock tree was rebuilt for power (design
-description, section 6.1), which changes the clock insertion delay that the
-timing views carry. The
-first stepping (7.405 ns) and the second stepping (7.187 ns) have the
-function of release 1.1. The CR-1 layout adds the grid saturation flag in
-RESULT word 9 bit 18 (interface description of the patched copy) and
-differs from the second stepping in metal and vias alone, so a chip that
-places the second stepping takes the CR-1 layout with its masks above the
-base layers. Its views are those of ``patched`` under ``views/``.
+Release 1.4 hands off three layouts of one base, which carries 83 clusters of
+spare cells for later metal changes (design description, section 4.5). Its
+register clock tree is built by the project's own scripts for power (design
+description, section 6.1). The first stepping (7.405 ns) and the second
+stepping (7.187 ns) have the function of the interface description. The
+CR-1 layout adds the grid saturation flag in RESULT word 9 bit 18
+(interface description of the patched copy) and differs from the second
+stepping in metal and vias alone, so a chip that places the second stepping
+takes the CR-1 layout with its masks above the base layers. Its views are
+those of ``patched`` under ``views/``. Release 1.4 is a new layout of every
+level, because its RTL differs from release 1.3's in ``acq_control``, so
+its layouts share no mask with those of earlier releases.
 
 2 Pins
 ======
@@ -167,7 +168,8 @@ and the early one with ``read_liberty -min``. They hold the same cell
 ``acq_engine`` with the same pins and arcs and differ only in the
 clock-to-output tables, which in the early model have a load axis of their
 own. A top that reads the late model alone times output hold against the
-latest path, which is optimistic by up to 0.36 ns (section 7.4).
+latest path, which was optimistic by up to 0.36 ns on the views of the
+fifteenth run (section 7.3).
 
 A top times each corner with that corner's SDC file, because the port
 delays of the files count from different registers (section 7.2).
@@ -367,69 +369,61 @@ read alone (``make view-check-model VIEW_STEPPING=stepping1 CHECK_MIN_LIB=``).
 The fifteenth run's early models of the typical and fast corner also fail
 the check, with output hold optimistic by up to 54.4 ps and 32.2 ps.
 
-7.4 Views of release 1.2
+7.4 Views of release 1.4
 ------------------------
 
-The views of release 1.2 come from the databases of the seventeenth run,
-one clean ``make signoff`` of commit 1622560 that built all three layouts,
-made with the scripts of commit b41839d. ``make views`` wrote and checked
-them in 28 minutes (log of the seventeenth run's views), beside three
-sign-off runs. On every layout the abstract has 127 pins with 190 shapes and
-antenna values on the 125 signal pins, and the LEF check, the model checks
-at the three corners and the SDC checks of both modes at the three corners
-passed. The models and the check results equal those made by the same
-scripts from the fifteenth run's databases, which took 33 minutes on four
-threads (1,979 s, of which the SDC checks take 5.5 minutes a layout). The
-earlier scripts took about 18 minutes for those databases, in three runs of
-5.1 to 7.4 minutes, because they wrote and checked the SDC views at the
-typical corner alone and measured the early tables at seven loads. Their
-late models are identical to the new ones. The views of the thirteenth run
-and earlier builds are superseded.
+The views of release 1.4 come from the databases of the twenty-fourth run
+(first stepping of commit 8de3c37, second stepping and CR-1 made in the
+same build), written and checked by ``make views NUM_CORES=4`` in
+34 minutes beside the CR-1 sign-off. On every layout the abstract has
+127 pins with 190 shapes and antenna values on the 125 signal pins, and
+the LEF check, the model checks at the three corners and the SDC checks of
+both modes at the three corners passed. The SDC check found each view SDC
+to give the project's slack at every port to the 0.001 ps of the reports.
+In ``func`` 240 port slacks were compared and 6 are unconstrained in both
+sessions, in ``shift`` 242 and 4. The output hold of the late model read
+alone was not measured on these views (section 7.3 gives it for the
+fifteenth run's).
 
 The table gives the worst ``func`` slacks of the view sessions, which time
 the block without driving cells, in ns.
 
-.. table:: Views of release 1.2, func mode
+.. table:: Views of release 1.4, func mode
 
    ======= ============== ============== ============== ==============
    corner  stepping 1     stepping 2     CR-1 setup     hold, all
            setup          setup                         three
    ======= ============== ============== ============== ==============
-   slow    +0.207         +0.104         +0.104         +0.165
-   typical +1.130         +1.054         +1.053         +0.119
-   fast    +1.563         +1.486         +1.486         +0.074
+   slow    +0.030         +0.089         +0.089         +0.304
+   typical +1.107         +1.096         +1.096         +0.159
+   fast    +1.559         +1.518         +1.518         +0.052
    ======= ============== ============== ============== ==============
 
 The model check found the differences below, model slack less block slack
-in ps, over the three layouts. The sweep adds 2,464 to 2,504 output checks
-a corner to the 238 at 20 fF. The last column gives the output hold
-of the single-table model, read without the early model, at the port where
-it is worst at 20 fF.
+in ps, over the three layouts. The sweep adds 2,476 to 2,524 output checks
+a corner to the 238 at 20 fF.
 
-.. table:: Model check differences, views of release 1.2
+.. table:: Model check differences, views of release 1.4
 
-   ======= =========== =========== =============== ============== ============== ===========================
-   corner  input setup input hold  output setup    output hold    output hold,   output hold, late model
-                                   at 20 fF        at 20 fF       load sweep     alone at 20 fF
-   ======= =========== =========== =============== ============== ============== ===========================
-   slow    within 0.01 within 0.01 -95.0 to -21.7  -0.06 to -0.05 -0.08 to -0.04 +350.6 (``seq_cfg_ready``)
-   typical within 0.01 within 0.01 -60.5 to -13.9  -0.06 to -0.04 -0.37 to -0.04 +206.3 (``seq_cfg_ready``)
-   fast    within 0.01 within 0.01 -39.2 to -8.9   -0.06 to -0.04 -0.42 to -0.04 +119.9 (``seq_cfg_ready``)
-   ======= =========== =========== =============== ============== ============== ===========================
+   ======= =========== =========== =============== ============== ===============
+   corner  input setup input hold  output setup    output hold    output hold,
+                                   at 20 fF        at 20 fF       load sweep
+   ======= =========== =========== =============== ============== ===============
+   slow    within 0.01 within 0.01 -94.3 to -21.7  -0.06 to -0.04 -15.94 to -0.04
+   typical within 0.01 within 0.01 -59.9 to -13.9  -0.06 to -0.04 -15.01 to -0.04
+   fast    within 0.01 within 0.01 -38.8 to -8.9   -0.17 to -0.04 -14.48 to -0.04
+   ======= =========== =========== =============== ============== ===============
 
-Over the load sweep the late model's output setup was up to 386.7 ps
+Over the load sweep the late model's output setup was up to 378.2 ps
 pessimistic at slow, at the far end of the axis, and at most 0.2 ps
-optimistic. The SDC check found each view SDC to give the project's slack
-at every port to the 0.001 ps of the reports, in both modes, at the three
-corners and on the three layouts. In ``func`` 240 port slacks were compared
-and 6 are unconstrained in both sessions, in ``shift`` 242 and 4.
+optimistic.
 
 7.5 Limits
 ----------
 
 The early models are never optimistic at the loads that the model check
-sweeps, and they are at most 0.4 ps pessimistic there. They are exact, less
-0.05 ps, only at the points of their own axis. Where the block's curve
+sweeps, and they are at most 16 ps pessimistic there in release 1.4.
+They are exact, less 0.05 ps, only at the points of their own axis. Where the block's curve
 bends or steps, the point before the step is lowered to the line after it,
 so within 2 fF on either side of each ``scan_out`` step the early model is
 pessimistic by up to 54 ps. A step narrower than the finest

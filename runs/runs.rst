@@ -56,6 +56,9 @@ with extracted parasitics.
    7e29537  routed    7.405        +0.080   0        +0.067   0         0     844,630 um2  clock_power.rst
    7e29537  ECO rd. 1 7.187        -0.052   -0.052   +0.067   0         0     844,643 um2  clock_power.rst
    7e29537  ECO rd. 2 7.187        +0.085   0        +0.067   0         0     844,654 um2  clock_power.rst
+   8de3c37  routed    7.405        +0.030   0        +0.054   0         0     847,784 um2  release_1.4.rst
+   e8dbe4b  ECO rd. 1 7.187        +0.089   0        +0.054   0         0     847,798 um2  release_1.4.rst
+   6fff3d5  CR-1      7.187        +0.089   0        +0.054   0         0     847,798 um2  release_1.4.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -87,3 +90,8 @@ section 3).
 The 7e29537 rows are the twenty-third run, the run of record of release
 1.3, whose build folder held the twenty-second run's stages up to detailed
 routing (run record "clock power", section 4).
+The 8de3c37, e8dbe4b and 6fff3d5 rows are the twenty-fourth run, the run
+of record of release 1.4: a clean ``make signoff`` of commit 8de3c37 that
+signed off the first stepping, and ``make signoff-second`` and ``make
+signoff-m1`` in the same build after mends to the project's own scripts
+(run record "release 1.4", section 2).
