@@ -59,10 +59,9 @@ a copy of it (`eco/cr1_function.patch`).
   (30, 31 and 31 checks, `runs/release_1.4.txt`). `make views` wrote
   and checked the hand-off views of all three layouts from the run's
   databases (integration notes, section 7.4).
-- Release 1.3 (commit 635d7aa, tag v1.3), release 1.2 (commit fef5b02,
-  tag v1.2), release 1.1 (commit 76fd6a8, tag v1.1) and release 1.0
-  (commit 432ac47, tag v1.0) are superseded. Their metal change and ECO
-  scripts run at their tags.
+- Release 1.3 (commit 635d7aa), release 1.2 (commit fef5b02), release 1.1
+  (commit 76fd6a8) and release 1.0 (commit 432ac47) are superseded. Their
+  metal change and ECO scripts run at those commits.
 
 Workload power at the typical corner, from sign-off's power report and
 `make clock-power` (run record "clock power" for release 1.2):
