@@ -183,7 +183,8 @@ routed-picture: final
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
 SIGNOFF_ARGS ?=
-FINAL_ODB     = $(RESULTS)/6_final.odb
+# The first stepping is the closure round's database (flow/close.mk).
+FINAL_ODB     = $(CLOSE_ROOT)/6_final.odb
 
 .PHONY: signoff signoff-first signoff-second own-checks own-checks-second
 signoff:
@@ -193,8 +194,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-m1 || status=1; \
 	exit $$status
 
-# First stepping at 7.405 ns
-signoff-first: final
+# First stepping at 7.405 ns: the routed base and its closure round
+signoff-first: close
 	status=0; \
 	signoff run signoff/acq_engine.toml -D build=$(BUILD_DIR) --out $(BUILD)/signoff/acq_engine \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
@@ -229,12 +230,13 @@ signoff-second:
 # Scan shift through every chain, four-state reset simulation, register skew,
 # insertion and SRAM clock offset, and utilization as the plan defines it,
 # all on the final database. Each runs; the target fails if any failed.
-own-checks: final
+own-checks: close
 	status=0; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DESIGN=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(FINAL_ODB) && \
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v || status=1; \
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(FIRST_SPEF) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SDC=$(dir $(FINAL_ODB))6_1_fill.sdc \
+	  CLOCK_SPEF_DIR=$(FIRST_SPEF) || status=1; \
 	$(MAKE) --no-print-directory clock-report-test CLOCK_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(FINAL_ODB) || status=1; \
 	$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(FINAL_ODB) || status=1; \
@@ -276,6 +278,7 @@ clean:
 	rm -rf $(WORK) $(STAMPS) $(BUILD)/*.log $(BUILD)/*.png $(BUILD)/views
 include flow/checks.mk
 include flow/eco.mk
+include flow/close.mk
 include flow/views.mk
 include flow/cr1.mk
 include flow/metal.mk

@@ -12,7 +12,7 @@ CLOCK_ODB     ?= $(RESULTS)/4_cts.odb
 .PHONY: xprop scan-shift clock-report clock-report-test stitched-netlist power-sources spare-report spare-report-test spef-open-test
 
 NETLIST_ODB ?= $(RESULTS)/3_place.odb
-POWER_ODB   ?= $(RESULTS)/6_final.odb
+POWER_ODB   ?= $(FINAL_ODB)
 
 # The stitched netlist for xprop: make stitched-netlist xprop XPROP_NETLIST=$(CHECKS_DIR)/stitched.v
 stitched-netlist:
@@ -67,7 +67,7 @@ clock-report-test:
 	@echo "clock-report-test: the leaf margin failed on $(CLOCK_TEST_CASE)"
 
 # Spares by kind, their reach per zone and the free clock and reset loads
-SPARE_ODB ?= $(RESULTS)/6_final.odb
+SPARE_ODB ?= $(FINAL_ODB)
 SPARE_DIR ?= $(CHECKS_DIR)/spare
 
 spare-report:

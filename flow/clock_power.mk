@@ -3,7 +3,7 @@
 # Sign-off power by clock tree role and unit
 # ============================================================================
 
-CLOCK_POWER_ODB     ?= $(RESULTS)/6_final.odb
+CLOCK_POWER_ODB     ?= $(FINAL_ODB)
 CLOCK_POWER_TSV     ?= $(BUILD)/signoff/acq_engine/power/instances.tsv
 CLOCK_POWER_DIR     ?= $(BUILD)/checks/clock_power
 # Roles only: any corner's Liberty tells buffers, inverters and clock gates apart.

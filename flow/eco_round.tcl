@@ -167,15 +167,22 @@ set removed {}
 dict for {name record} $before {
   if {[$block findInst $name] eq "NULL"} { lappend removed $name }
 }
+# A round may change clock-tree cells only where its script names them in
+# ::eco_clock_edits (the closure round's clock trim, eco/close.tcl).
+set clock_edits [expr {[info exists ::eco_clock_edits] ? $::eco_clock_edits : {}}]
 foreach inst $changed_cells {
-  if {[dict exists $protected [$inst getName]]} {
-    utl::error FLW 9204 "[dict get $protected [$inst getName]] cell [$inst getName] changed"
+  set name [$inst getName]
+  if {[dict exists $protected $name] && !([dict get $protected $name] eq "clock_tree" && $name in $clock_edits)} {
+    utl::error FLW 9204 "[dict get $protected $name] cell $name changed"
   }
 }
 foreach name $removed {
-  if {[dict exists $protected $name]} {
+  if {[dict exists $protected $name] && !([dict get $protected $name] eq "clock_tree" && $name in $clock_edits)} {
     utl::error FLW 9204 "[dict get $protected $name] cell $name removed"
   }
+}
+if {[llength $clock_edits]} {
+  utl::info FLW 9216 "[llength $clock_edits] clock-tree cells changed, added or removed by the round's script"
 }
 
 # Only the round's own cells may move in legalisation
@@ -319,7 +326,7 @@ global_connect
 
 # The protection is the round's own: cells leave it as they came, so that
 # spare flops stay free for a later change.
-foreach name [dict keys $protected] {
+foreach name [concat [dict keys $protected] $clock_edits] {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && ![dict exists $touched_before $name]} { $inst setDoNotTouch 0 }
 }

@@ -10,8 +10,8 @@ RCX_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
 LAYER_MAP    = $(PLATFORM_DIR)/sg13g2.map
 
 # ---------------------------------------------------------------- steppings
-STEPPING1_ODB    ?= $(RESULTS)/6_final.odb
-STEPPING1_GDS    ?= $(RESULTS)/6_final.gds
+STEPPING1_ODB    ?= $(FINAL_ODB)
+STEPPING1_GDS    ?= $(FINAL_ODB:.odb=.gds)
 STEPPING1_PERIOD ?= 7.405
 
 # The ECO rounds write the second stepping's database. Another path can be

@@ -6,14 +6,17 @@
 include = "signoff/acq_engine.limits.toml"
 design  = "design.json"
 
-# A copy of a finished build elsewhere is judged with -D build=FOLDER.
+# A copy of a finished build elsewhere is judged with -D build=FOLDER. The
+# first stepping is the closure round's variant close (flow/close.mk);
+# -D stage=base names the routed base, whose parasitics that round reads.
 [vars]
 build = "build"
+stage = "close"
 
 [files]
 synth = "$build/orfs/results/ihp-sg13g2/acq_engine/base/1_2_yosys.v"
-odb   = "$build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.odb"
-gds   = "$build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.gds"
+odb   = "$build/orfs/results/ihp-sg13g2/acq_engine/$stage/6_final.odb"
+gds   = "$build/orfs/results/ihp-sg13g2/acq_engine/$stage/6_final.gds"
 
 # ---------------------------------------------------------------- modes
 [[mode]]

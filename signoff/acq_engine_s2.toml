@@ -12,7 +12,7 @@ design  = "design.json"
 build = "build"
 
 [files]
-synth = "$build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.v"
+synth = "$build/orfs/results/ihp-sg13g2/acq_engine/close/6_final.v"
 odb   = "$build/orfs/results/ihp-sg13g2/acq_engine/eco/6_final.odb"
 gds   = "$build/orfs/results/ihp-sg13g2/acq_engine/eco/6_final.gds"
 
@@ -36,7 +36,7 @@ max    = 7.187
 # The ECO rounds start from the first stepping's final database and may only
 # size, buffer, clone and move logic cells.
 [frozen]
-start  = "$build/orfs/results/ihp-sg13g2/acq_engine/base/6_final.odb"
+start  = "$build/orfs/results/ihp-sg13g2/acq_engine/close/6_final.odb"
 keep   = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "timing ECO rounds on the routed first stepping"
 
