@@ -139,7 +139,8 @@ foreach port {clk_acq clk_smp} {
 # Tap roots and clock gates head the compact subtrees. Every repeater above a
 # head is trunk, whatever else it drives.
 proc is_tap {name} {
-  return [expr {[string match clktap_* $name] || [string match clkdly_* $name]}]
+  return [expr {[string match clktap_* $name] || [string match clkdly_* $name]
+                || [string match clktrim_* $name]}]
 }
 
 set upper [dict create]
