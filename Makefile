@@ -277,8 +277,8 @@ ci:
 clean:
 	rm -rf $(WORK) $(STAMPS) $(BUILD)/*.log $(BUILD)/*.png $(BUILD)/views
 include flow/checks.mk
-include flow/eco.mk
 include flow/close.mk
+include flow/eco.mk
 include flow/views.mk
 include flow/cr1.mk
 include flow/metal.mk
