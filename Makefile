@@ -169,9 +169,12 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/hold.done
 	$(ORFS) do-gds
 	cp $< $@
 
-# The routed layout for the run records, drawn from the GDS.
-routed-picture: final
-	$(PYTHON_EXE) flow/routed_picture.py --gds $(RESULTS)/6_final.gds \
+# The routed layout for the run records, drawn from the GDS: the first
+# stepping's, or another as ROUTED_GDS (the README's is the CR-1 layout's).
+ROUTED_GDS ?= $(FINAL_ODB:.odb=.gds)
+routed-picture:
+	@test -f $(ROUTED_GDS) || { echo "routed-picture: $(ROUTED_GDS) missing"; exit 1; }
+	$(PYTHON_EXE) flow/routed_picture.py --gds $(ROUTED_GDS) \
 	  --layers $(PLATFORM_DIR)/sg13g2.lyp --out $(BUILD)/routed.png
 
 # ============================================================================
