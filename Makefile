@@ -258,7 +258,7 @@ own-checks-second:
 	$(MAKE) --no-print-directory stitched-netlist NETLIST_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second && \
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(BUILD)/checks_second/stitched.v CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(ECO_ODB) CLOCK_SDC=$(dir $(ECO_ODB))6_1_fill.sdc \
-	  CLOCK_SPEF_DIR=$(SECOND_SPEF) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
+	  CLOCK_SPEF_DIR=$(SECOND_SPEF) CLOCK_PERIOD=$(ECO_PERIOD) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(ECO_ODB) CHECKS_DIR=$(BUILD)/checks_second || status=1; \
 	$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(ECO_ODB) CLOCK_POWER_TSV=$(SECOND_POWER) \
 	  CLOCK_POWER_DIR=$(BUILD)/checks_second/clock_power || status=1; \

@@ -37,16 +37,35 @@ scan-shift:
 # One session a corner, so that no view of the other corner mixes in.
 # CLOCK_SPEF_DIR is sign-off's parasitics folder of CLOCK_ODB, for the slack
 # of the leaf margins; without it they use the placement estimate.
-# CLOCK_SDC defaults to the database's own.
+# With CLOCK_SPEF_DIR the SDC of each corner is resolved first, as the views'
+# SDC is (flow/views/mode_sdc.tcl): constraints/func.sdc at CLOCK_PERIOD, in a
+# session of that corner alone with those parasitics, so that the port
+# budgets count from the register nearest that corner's mean arrival, as in
+# sign-off. A written SDC of the flow names a register picked in a session of
+# both corners, which can lie far from one corner's mean and then takes that
+# much slack from the port paths. Without CLOCK_SPEF_DIR, CLOCK_SDC is read
+# (the database's own by default).
 CLOCK_SDC           ?=
 CLOCK_SPEF_DIR      ?=
+CLOCK_PERIOD        ?= 7.405
 CLOCK_SHIFT_WIRE_UM ?= 150
 
 clock-report:
 	mkdir -p $(CHECKS_DIR)/clock
 	failed=0; for corner in slow fast; do \
+	  sdc=$(CLOCK_SDC); \
+	  if [ -n "$(CLOCK_SPEF_DIR)" ]; then \
+	    spef=$(CLOCK_SPEF_DIR)/$$(case $$corner in slow) echo slow_1p08V_125C;; *) echo fast_1p32V_m40C;; esac).spef; \
+	    test -f $$spef || { echo "clock-report: $$spef missing"; failed=1; continue; }; \
+	    rm -rf $(CHECKS_DIR)/clock/sdc_$$corner; mkdir -p $(CHECKS_DIR)/clock/sdc_$$corner/spef; \
+	    ln -s $$spef $(CHECKS_DIR)/clock/sdc_$$corner/spef/acq_engine_$$corner.spef; \
+	    VIEW_DIR=$(CHECKS_DIR)/clock/sdc_$$corner VIEW_ODB=$(CLOCK_ODB) VIEW_PERIOD=$(CLOCK_PERIOD) VIEW_MODE=func \
+	    VIEW_CORNER=$$corner VIEW_SDC=constraints/func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	      $(OPENROAD) -log $(CHECKS_DIR)/clock/sdc_$$corner.log flow/views/mode_sdc.tcl || { failed=1; continue; }; \
+	    sdc=$(CHECKS_DIR)/clock/sdc_$$corner/sdc/acq_engine_func_$$corner.sdc; \
+	  fi; \
 	  CORNER=$$corner CLOCK_ODB=$(CLOCK_ODB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-	  CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SHIFT_WIRE_UM=$(CLOCK_SHIFT_WIRE_UM) \
+	  CLOCK_SDC=$$sdc CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) CLOCK_SHIFT_WIRE_UM=$(CLOCK_SHIFT_WIRE_UM) \
 	  CLOCK_SHIFT_FILE=$(CHECKS_DIR)/clock/leaf_shift_$$corner.tsv \
 	    $(OPENROAD) -log $(CHECKS_DIR)/clock/$$corner.log scripts/clock_report.tcl || failed=1; \
 	done; exit $$failed

@@ -65,7 +65,7 @@ own-checks-m1:
 	  $(MAKE) --no-print-directory xprop XPROP_NETLIST=$(BUILD)/checks_m1/stitched.v CHECKS_DIR=$(BUILD)/checks_m1 || status=1; \
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(CR1_DIR)/6_final.odb CHECKS_DIR=$(BUILD)/checks_m1 \
 	  CLOCK_SDC=$(CR1_DIR)/6_1_fill.sdc \
-	  CLOCK_SPEF_DIR=$(BUILD)/signoff/acq_engine_m1/parasitics || status=1; \
+	  CLOCK_SPEF_DIR=$(BUILD)/signoff/acq_engine_m1/parasitics CLOCK_PERIOD=$(ECO_PERIOD) || status=1; \
 	$(MAKE) --no-print-directory spare-report SPARE_ODB=$(CR1_DIR)/6_final.odb CHECKS_DIR=$(BUILD)/checks_m1 || status=1; \
 	$(MAKE) --no-print-directory clock-power CLOCK_POWER_ODB=$(CR1_DIR)/6_final.odb CLOCK_POWER_DIR=$(BUILD)/checks_m1/clock_power \
 	  CLOCK_POWER_TSV=$(BUILD)/signoff/acq_engine_m1/power/instances.tsv || status=1; \
