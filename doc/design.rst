@@ -276,7 +276,7 @@ every ``clk_acq`` register are listed below.
    domain head   clock gate, or buf_4  gate moved to the middle of its registers
    domain buffer sg13g2_buf_16         beside the head, one per domain
    branch        sg13g2_buf_16         exactly one level, at most 8 taps
-   tap           sg13g2_buf_8          at most 8 leaves within 300 um
+   tap           sg13g2_buf_8, _4, _16 at most 8 leaves within 300 um; drive trimmed
    leaf          sg13g2_buf_4          at most 7 registers within 100 um
    ============= ===================== ===============================================
 
@@ -289,20 +289,35 @@ measuring each at both corners. Delay cells scale between the corners more
 than wire does, so the choice weighs the fast corner's spread at one half.
 Leaves of drive 4 keep the arrival shift of a metal-only change small: one
 more clock pin and 150 um of wire on a leaf are given per leaf by the clock
-report, and the base keeps that much slack on the leaves next to full
-spare clusters.
+report, and the first stepping keeps that much setup and hold slack on the
+leaves next to full spare clusters.
 
-In the first stepping of release 1.4 (twenty-fourth run) the tree has
-1,525 cells against release 1.2's 3,476, and draws 10.97 mW of the
-workload's 59.70 mW against 31.0 mW of 79.7 mW (run record "release 1.4").
-Its register skew is 0.204 ns at the slow corner and 0.183 ns at the fast
-corner against 0.280 and 0.267 ns, still over the 150 ps target, and its
-SRAM lead is 1.06 to 1.14 ns at the slow corner and 0.50 to 0.59 ns at the
-fast corner. The longer insertion costs setup through the derates on the
-uncommon path: the first stepping keeps +0.030 ns at 7.405 ns, against
-+0.207 ns in release 1.2. The shift of one more clock pin and 150 um of wire
-is at most 0.054 ns at the slow corner and 0.024 ns at the fast corner. The
-clock-pin slew at the typical corner is 75.6 ps, half of its 150 ps limit.
+These cells step by 0.1 to 0.3 ns, and the balance judges each tap by the
+middle of its arrivals, so the routed base keeps up to 0.2 ns of register
+skew. The closure round of the first stepping (section 7.1) trims every
+tap on the routed base: each tap's input cell (none or one of the four
+cells) and its own drive (``sg13g2_buf_4``, ``_8`` or ``_16``, steps of
+0.01 to 0.05 ns) are measured one corner a session on the placement
+estimate, the terms of the clock report (``flow/clock_trim.tcl``), and the
+choice that holds the earliest and the latest register within the least
+window at both corners is taken (``flow/clock_trim.py``). The taps of one
+branch move each other when several change, so the tables are measured
+again around the first choice and the choice is made a second time.
+
+In the first stepping of release 1.5 (twenty-fifth run) the closure round
+changed 34 of the 177 taps: it took the input ``sg13g2_buf_4`` out of 18,
+put ``sg13g2_buf_4`` for the ``sg13g2_dlygate4sd1_1`` of 3, and gave 11
+taps ``sg13g2_buf_16`` and 7 ``sg13g2_buf_4``. The tree then
+has 1,507 cells against release 1.2's 3,476 and draws 10.98 mW of the
+workload's 59.72 mW against 31.0 mW of 79.7 mW (run record "release 1.5").
+Its register skew is 0.143 ns at the slow corner and 0.140 ns at the fast
+corner, within the 150 ps target, against 0.204 and 0.183 ns on the routed
+base, and its SRAM lead is 1.05 to 1.14 ns at the slow corner and 0.50 to
+0.59 ns at the fast corner. The shift of one more clock pin and 150 um of
+wire is at most 0.054 ns at the slow corner and 0.024 ns at the fast
+corner, and the smallest leaf margin is 0.137 ns for setup and 0.046 ns for
+hold. The clock-pin slew at the typical corner is 75.6 ps, half of its
+150 ps limit.
 
 7 Timing plan
 =============
@@ -311,8 +326,9 @@ The RTL is pipelined so that every register-to-register path fits 7.187 ns
 at placement, with scan, clock gates, 5% derates and uncertainty in. The
 known long paths are the macro read path, the read crossbar, the multiplier
 stages, the corner-turn address and the peak insertion. The first stepping
-is implemented and signed off at 7.405 ns. The second stepping is reached
-from that routed database by at most three timing ECO rounds that resize,
+is implemented at 7.405 ns, closed by one round on its routed database
+(section 7.1) and signed off at 7.405 ns. The second stepping is reached
+from that database by at most three timing ECO rounds that resize,
 buffer, clone or move cells on at most 4% of the instances, with no new
 register and with the RTL, outline, pins, macros and clock tree unchanged.
 
@@ -326,7 +342,30 @@ difference of the two periods (7.405 - 7.187 = 0.218 ns) rounded up. The
 first stepping is still timed and signed off at 7.405 ns, and the ECO is left
 with what routing and extraction take back.
 
-7.1 Timing ECO of the second stepping
+7.1 Closure round of the first stepping
+---------------------------------------
+
+The first stepping is the routed base after one closure round
+(``make close``, ``flow/close.mk``, flow variant ``close``), which runs in
+the timing ECO's engine (``flow/eco_round.tcl``) at 7.405 ns on sign-off's
+extraction of the routed base (``signoff run --only parasitics`` with
+``stage=base``). The flow's own repairs read the slow corner up to 0.14 ns
+optimistic against that extraction, so the base alone can leave a path
+with less setup slack than a metal change's shift on its leaf. The round
+(``eco/close.tcl``):
+
+* trims the register clock tree at its taps (section 6.1), and only there;
+* sizes up the stages of every path within 0.125 ns of failing, the slow
+  corner's largest leaf shift (0.054 ns) and 0.07 ns for the stale
+  parasitics of the changed nets;
+* mends hold where the trim made it worse and left less than 0.05 ns, with
+  one ``sg13g2_dlygate4sd1_1`` ahead of the endpoint.
+
+The engine lets a round change clock-tree cells only where its script names
+them. The round's cells are counted as the ECO rounds' are, and the second
+stepping's rounds and CR-1 start from its database.
+
+7.2 Timing ECO of the second stepping
 -------------------------------------
 
 The ECO keeps the first stepping's tree, chains, macros and pins, so what it
@@ -365,8 +404,12 @@ had no failing endpoint at 7.187 ns; the first round sized up 3 cells
 +0.054 ns. On the base with spare cells (seventeenth run, commit 1622560,
 release 1.2) the first round added 1 cell, resized 4 and moved 2, which
 touched 5 of 57,438 instances, and signed off with setup +0.104 ns and hold +0.074 ns.
+On the first stepping of release 1.5 (twenty-fifth run, after the closure
+round) one endpoint failed at 7.187 ns by 0.041 ns; the first round took
+out one buffer and resized one cell (2 of 55,449 instances) and signed off
+with setup +0.112 ns and hold +0.064 ns.
 
-7.2 CR-1 by metal only
+7.3 CR-1 by metal only
 ----------------------
 
 The grid saturation flag of CR-1 is made on the second stepping's routed

@@ -16,18 +16,21 @@ TopMetal2 to the chip. The hand-off views are the GDS, the LEF abstract, the
 late and early Liberty timing models at the slow, typical and fast corners,
 the netlist, the SPEF and the SDC of each mode.
 
-Release 1.4 hands off three layouts of one base, which carries 83 clusters of
+Release 1.5 hands off three layouts of one base, which carries 83 clusters of
 spare cells for later metal changes (design description, section 4.5). Its
-register clock tree is built by the project's own scripts for power (design
-description, section 6.1). The first stepping (7.405 ns) and the second
-stepping (7.187 ns) have the function of the interface description. The
-CR-1 layout adds the grid saturation flag in RESULT word 9 bit 18
-(interface description of the patched copy) and differs from the second
-stepping in metal and vias alone, so a chip that places the second stepping
-takes the CR-1 layout with its masks above the base layers. Its views are
-those of ``patched`` under ``views/``. Release 1.4 is a new layout of every
-level, because its RTL differs from release 1.3's in ``acq_control``, so
-its layouts share no mask with those of earlier releases.
+register clock tree is built by the project's own scripts for power and
+trimmed at its taps on the routed base (design description, section 6.1).
+The first stepping (7.405 ns) and the second stepping (7.187 ns) have the
+function of the interface description. The CR-1 layout adds the grid
+saturation flag in RESULT word 9 bit 18 (interface description of the
+patched copy) and differs from the second stepping in metal and vias
+alone, so a chip that places the second stepping takes the CR-1 layout
+with its masks above the base layers. Its views are those of ``patched``
+under ``views/``. Release 1.5 has the RTL, placement and routing of release
+1.4 except for the closure round of the first stepping (34 clock taps and
+3 logic cells, and their wires) and the second stepping's ECO round made
+again on it, so its masks differ from release 1.4's at those cells and
+wires, in the base layers too.
 
 2 Pins
 ======
@@ -101,7 +104,7 @@ drop analysis assumes chip TopMetal2 rails at a 100 um pitch for each net,
 joined to every TopMetal1 strap that they cross. The block's own share of the
 drop budget is 2% of the supply on each rail, which the chip must add to
 its own drop. The workload power at the typical corner, from sign-off's
-power report of release 1.4, is 59.7 mW on the first stepping, 61.5 mW on
+power report of release 1.5, is 59.7 mW on the first stepping, 61.5 mW on
 the second stepping and 61.5 mW on the CR-1 layout.
 
 7 Views
@@ -117,7 +120,7 @@ databases are given in the table below, with their paths under the flow's
    ============= =========== ========================================= ======================
    folder        ``clk_acq`` database                                  make variables
    ============= =========== ========================================= ======================
-   ``stepping1`` 7.405 ns    ``base/6_final.odb``, the first stepping  ``STEPPING1_ODB``,
+   ``stepping1`` 7.405 ns    ``close/6_final.odb``, the first stepping ``STEPPING1_ODB``,
                                                                        ``STEPPING1_GDS``,
                                                                        ``STEPPING1_PERIOD``
    ``stepping2`` 7.187 ns    ``eco/6_final.odb``, written by the ECO   ``ECO_ODB``,
@@ -369,60 +372,50 @@ read alone (``make view-check-model VIEW_STEPPING=stepping1 CHECK_MIN_LIB=``).
 The fifteenth run's early models of the typical and fast corner also fail
 the check, with output hold optimistic by up to 54.4 ps and 32.2 ps.
 
-7.4 Views of release 1.4
+7.4 Views of release 1.5
 ------------------------
 
-The views of release 1.4 come from the databases of the twenty-fourth run
-(first stepping of commit 8de3c37, second stepping and CR-1 made in the
-same build), written and checked by ``make views NUM_CORES=4`` in
-34 minutes beside the CR-1 sign-off. On every layout the abstract has
-127 pins with 190 shapes and antenna values on the 125 signal pins, and
+The views of release 1.5 come from the databases of the twenty-fifth run
+(first stepping after the closure round, second stepping and CR-1 made in
+the same build), written and checked by ``make views-stepping1``, ``make
+views-stepping2`` and ``make views-patched`` (``NUM_CORES`` 4, 3 and
+3) beside the run's sign-off runs. On every layout the abstract
+has 127 pins with 190 shapes and antenna values on the 125 signal pins, and
 the LEF check, the model checks at the three corners and the SDC checks of
 both modes at the three corners passed. The SDC check found each view SDC
-to give the project's slack at every port to the 0.001 ps of the reports.
-In ``func`` 240 port slacks were compared and 6 are unconstrained in both
-sessions, in ``shift`` 242 and 4. The output hold of the late model read
-alone was not measured on these views (section 7.3 gives it for the
-fifteenth run's).
+to give the project's slack at every port to 0.1 ps. In ``func`` 240 port
+slacks were compared and 6 are unconstrained in both sessions, in
+``shift`` 242 and 4. The output hold of the late model read alone was not
+measured on these views (section 7.3 gives it for the fifteenth run's).
 
 The table gives the worst ``func`` slacks of the view sessions, which time
 the block without driving cells, in ns.
 
-.. table:: Views of release 1.4, func mode
+.. table:: Views of release 1.5, func mode
 
    ======= ============== ============== ============== ==============
    corner  stepping 1     stepping 2     CR-1 setup     hold, all
            setup          setup                         three
    ======= ============== ============== ============== ==============
-   slow    +0.030         +0.089         +0.089         +0.304
-   typical +1.107         +1.096         +1.096         +0.159
-   fast    +1.559         +1.518         +1.518         +0.052
+   slow    +0.177         +0.112         +0.112         +0.300
+   typical +1.168         +1.091         +1.091         +0.156
+   fast    +1.601         +1.524         +1.524         +0.064
    ======= ============== ============== ============== ==============
 
-The model check found the differences below, model slack less block slack
-in ps, over the three layouts. The sweep adds 2,476 to 2,524 output checks
-a corner to the 238 at 20 fF.
-
-.. table:: Model check differences, views of release 1.4
-
-   ======= =========== =========== =============== ============== ===============
-   corner  input setup input hold  output setup    output hold    output hold,
-                                   at 20 fF        at 20 fF       load sweep
-   ======= =========== =========== =============== ============== ===============
-   slow    within 0.01 within 0.01 -94.3 to -21.7  -0.06 to -0.04 -15.94 to -0.04
-   typical within 0.01 within 0.01 -59.9 to -13.9  -0.06 to -0.04 -15.01 to -0.04
-   fast    within 0.01 within 0.01 -38.8 to -8.9   -0.17 to -0.04 -14.48 to -0.04
-   ======= =========== =========== =============== ============== ===============
-
-Over the load sweep the late model's output setup was up to 378.2 ps
-pessimistic at slow, at the far end of the axis, and at most 0.2 ps
-optimistic.
+The largest differences that the model check found, model slack less
+block slack, equal those of the views of release 1.4 to 0.1 ps, on all
+three layouts. The inputs are within 0.01 ps at every corner. At the 20 fF of the SDC the late model's output setup is up
+to 94.3 ps pessimistic at slow, 59.9 ps at typical and 38.8 ps at fast, and
+its output hold within 0.2 ps. Over the load sweep, which adds 2,478 to
+2,526 output checks a corner to the 238 at 20 fF, the output setup is up to
+378.1 ps pessimistic at slow, at the far end of the axis, and at most
+0.2 ps optimistic, and the output hold up to 15.9 ps pessimistic.
 
 7.5 Limits
 ----------
 
 The early models are never optimistic at the loads that the model check
-sweeps, and they are at most 16 ps pessimistic there in release 1.4.
+sweeps, and they are at most 16 ps pessimistic there in release 1.5.
 They are exact, less 0.05 ps, only at the points of their own axis. Where the block's curve
 bends or steps, the point before the step is lowered to the line after it,
 so within 2 fF on either side of each ``scan_out`` step the early model is

@@ -87,7 +87,7 @@ the register skew of ``clk_acq`` (262 ps at the slow corner against
 =========
 
 The sign-off command's function checks on the RTL of commit 8de3c37, in
-the first stepping's sign-off of the twenty-fourth run, give the results
+the first stepping's sign-off of the twenty-fifth run, give the results
 below.
 
 .. table:: Function results
@@ -95,8 +95,8 @@ below.
    ============== =================================================================
    check          result
    ============== =================================================================
-   bench          10 of 10 runs pass, 41 s in all (37 to 51 s in other runs, depending on
-                  machine load)
+   bench          10 of 10 runs pass, 61 s in all beside the run's other jobs (37 to 51 s
+                  in other runs, depending on machine load)
    mutants        29 of 30 caught over all modules, 17 of 20 in control logic; 28 of 30
                   where the draw keeps the ``acq_sync.sv`` mutant below
    coverage       98.8% of lines (1,364 of 1,380) and 97.3% of branches (606 of 623)

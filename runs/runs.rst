@@ -59,6 +59,9 @@ with extracted parasitics.
    8de3c37  routed    7.405        +0.030   0        +0.054   0         0     847,784 um2  release_1.4.rst
    e8dbe4b  ECO rd. 1 7.187        +0.089   0        +0.054   0         0     847,798 um2  release_1.4.rst
    6fff3d5  CR-1      7.187        +0.089   0        +0.054   0         0     847,798 um2  release_1.4.rst
+   836c712  closure   7.405        +0.177   0        +0.064   0         0     847,711 um2  release_1.5.rst
+   cf81485  ECO rd. 1 7.187        +0.112   0        +0.064   0         0     847,708 um2  release_1.5.rst
+   cf81485  CR-1      7.187        +0.112   0        +0.064   0         0     847,708 um2  release_1.5.rst
    ======== ========= ============ ======== ======== ======== ========= ===== ============ ==========================
 
 The cf11c58 rows are the eighth build (flow of commit fc22763) signed off
@@ -95,3 +98,10 @@ of record of release 1.4: a clean ``make signoff`` of commit 8de3c37 that
 signed off the first stepping, and ``make signoff-second`` and ``make
 signoff-m1`` in the same build after mends to the project's own scripts
 (run record "release 1.4", section 2).
+The 836c712 and cf81485 rows are the twenty-fifth run, the run of record of
+release 1.5: ``make final`` of commit abb1f30 in a fresh clone, whose
+routed base equals the twenty-fourth run's byte for byte, then ``make
+signoff`` of commit 836c712, which made the closure round and signed off
+the first stepping, and ``make signoff-second`` and ``make signoff-m1`` of
+commit cf81485 in the same build after the Makefile's include order was
+mended (run record "release 1.5", section 3).
