@@ -170,8 +170,9 @@ items below are weaknesses recorded in the documents that they name.
   the base stages of the release, and `make signoff` of commit 836c712
   stopped after the first stepping's sign-off on the Makefile's include
   order. The second stepping and CR-1 were made in the same build by `make
-  signoff-second` and `make signoff-m1` of commit cf81485 (run record
-  "release 1.5", section 3).
+  signoff-second` and `make signoff-m1` of commit cf81485, and the own
+  clock report of all three layouts was run again on their databases after
+  commit d1a11de (run record "release 1.5", section 3).
 - The clock trim is made on the routed base by the closure round. The
   tree stage's own balance still leaves about 0.2 ns of register skew, so
   global and detailed routing and the post-route hold stage are made on
